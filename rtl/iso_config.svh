@@ -1,0 +1,3 @@
+`ifndef ISO_SEED_LANES
+`define ISO_SEED_LANES 6
+`endif
