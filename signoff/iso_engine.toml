@@ -1,0 +1,40 @@
+# Sign-off configuration of the top level; the limits come from the specification's locked file
+include = "signoff/iso_engine.limits.toml"
+design = "$design_json"
+patience = 6
+
+[vars]
+design_json = "design.json"
+results = "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
+tile_views = "build/iso_tile/views"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iso_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iso_engine_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "iso_tile"
+lef = "$tile_views/iso_tile.lef"
+gds = "$tile_views/iso_tile.gds"
+lib = { slow = "$tile_views/iso_tile_slow.lib", typical = "$tile_views/iso_tile_typ.lib", fast = "$tile_views/iso_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped and stitched in front of the tile chains after synthesis"
+
+[power]
+workload = "test=workload"
