@@ -8,4 +8,5 @@ export TMPDIR := /tmp
 help:
 	@echo "targets: test, signoff, and the per-level flow targets (tile-*, top-*)"
 
-include $(sort $(wildcard flow/*/*.mk))
+include flow/iso_tile/iso_tile.mk
+include flow/iso_engine/iso_engine.mk

@@ -69,7 +69,8 @@
       "+test=regport_bist",
       "+test=reset_clk",
       "+test=reset_sc",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
@@ -82,8 +83,7 @@
   "flow": {
     "config": "flow/iso_engine/config.mk",
     "sdc": [
-      "constraints/iso_engine_func.sdc",
-      "constraints/iso_engine_shift.sdc"
+      "constraints/iso_engine_func.sdc"
     ]
   },
   "goal": {

@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/iso_tile/config.mk",
     "sdc": [
-      "constraints/iso_tile_func.sdc",
-      "constraints/iso_tile_shift.sdc"
+      "constraints/iso_tile_func.sdc"
     ]
   },
   "goal": {

@@ -26,3 +26,44 @@ reason = "scan flops are swapped and stitched into two chains after synthesis"
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the tile, split from the top's one-cycle paths: the bank read
+# register drives row_* and cfg_* over about 1 mm of buffered wire, and best_*
+# go to the merge input register.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.57]
+output_ns = [0.0, 3.57]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "best_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 25.0]

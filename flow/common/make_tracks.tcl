@@ -1,0 +1,10 @@
+# Routing tracks on the cells' grid
+
+# The platform's tracks do not follow the technology LEF's pitches (0.48 um
+# for vertical layers, 0.42 um for horizontal ones), which slows the router.
+# Every layer up to Metal5 gets both, on the site and row grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
