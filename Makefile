@@ -6,7 +6,22 @@ export TMPDIR := /tmp
 
 .PHONY: help
 help:
-	@echo "targets: test, signoff, and the per-level flow targets (tile-*, top-*)"
+	@echo "targets: ci (the test command), and the per-level flow targets (tile-*, top-*)"
+
+# Checks run on every landing; each step's log is under build/steps/
+TILE_GPL_DB = $(TILE_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci
+ci:
+	scripts/run_steps.sh \
+	  model 'python3 -m pytest -q model' \
+	  vectors 'python3 tests/gen_cases.py --check' \
+	  tile-unit 'python3 tests/tile/run_tile_test.py --build build/ci/tile_unit' \
+	  engine-function 'signoff run signoff/iso_engine.toml --only lock,design,bench -j 8 --out build/ci/engine_function' \
+	  tile-function 'signoff run signoff/iso_tile.toml --only lock,design,bench -j 8 --out build/ci/tile_function' \
+	  tile-flow '$(MAKE) tile-ci' \
+	  tile-floorplan '$(MAKE) tile-check-floorplan tile-check-floorplan-fails TILE_CHECK_DB=$(TILE_GPL_DB)' \
+	  tile-early 'signoff run signoff/iso_tile.toml --early $(TILE_GPL_DB) --out build/ci/tile_early'
 
 include flow/iso_tile/iso_tile.mk
 include flow/iso_engine/iso_engine.mk

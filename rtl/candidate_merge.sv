@@ -230,19 +230,4 @@ module candidate_merge (
     end
   end
 
-  // Tile outputs and candidate beats
-  tiles_in_step: assert property (@(posedge clk) disable iff (!rst_n)
-                                  best_valid == 6'b000000 || best_valid == 6'b111111);
-
-  for (genvar k = 0; k < 6; k++) begin : g_pulse
-    best_valid_pulse: assert property (@(posedge clk) disable iff (!rst_n)
-                                       !($past(best_valid[k]) && best_valid[k]));
-  end
-
-  // Checked at the falling edge, since the run must be high exactly the eight cycles before it
-  eight_beats: assert property (@(posedge clk) disable iff (!rst_n)
-                                !($past(cand_valid) && !cand_valid) || ($past(cand_valid, 2) && $past(cand_valid, 3) &&
-                                $past(cand_valid, 4) && $past(cand_valid, 5) && $past(cand_valid, 6) &&
-                                $past(cand_valid, 7) && $past(cand_valid, 8) && !$past(cand_valid, 9)));
-
 endmodule

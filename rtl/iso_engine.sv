@@ -637,4 +637,21 @@ module iso_engine #(
   assign scan_out[5] = tile_scan_out[4][1];
   assign scan_out[6] = tile_scan_out[5][1];
 
+  // Tile outputs and candidate beats
+  // These run on the ungated clock: behind the merge gate their history would stop with the
+  // clock and report a stale run once the gate opens again after a reset.
+  tiles_in_step: assert property (@(posedge clk) disable iff (!reset_n)
+                                  best_valid == 6'b000000 || best_valid == 6'b111111);
+
+  for (genvar k = 0; k < 6; k++) begin : g_pulse
+    best_valid_pulse: assert property (@(posedge clk) disable iff (!reset_n)
+                                       !($past(best_valid[k]) && best_valid[k]));
+  end
+
+  // A run of cand_valid ends only after exactly eight beats
+  eight_beats: assert property (@(posedge clk) disable iff (!reset_n)
+                                !($past(cand_valid) && !cand_valid) || ($past(cand_valid, 2) && $past(cand_valid, 3) &&
+                                $past(cand_valid, 4) && $past(cand_valid, 5) && $past(cand_valid, 6) &&
+                                $past(cand_valid, 7) && $past(cand_valid, 8) && !$past(cand_valid, 9)));
+
 endmodule

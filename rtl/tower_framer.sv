@@ -135,8 +135,10 @@ module tower_framer (
 
   // Settings per slot, as the registers stood before the first beat's edge
   always_ff @(posedge clk) begin
-    if (event_start) begin
-      slot_settings[14*next_slot +: 14] <= {ratio, threshold};
+    for (int slot = 0; slot < 3; slot++) begin
+      if (event_start && next_slot == slot) begin
+        slot_settings[14*slot +: 14] <= {ratio, threshold};
+      end
     end
   end
 

@@ -144,8 +144,12 @@ def settings_events():
     rng.shuffle(ratios)
     settings = list(zip(thresholds, ratios))
 
-    # Each event must give a different result under its neighbours' settings and
-    # under the reset values, so a stale or missed settings copy shows up.
+    return distinguishing_events(rng, settings, "settings")
+
+
+# Each event must give a different result under its neighbours' settings and
+# under the reset values, so a stale or missed settings copy shows up.
+def distinguishing_events(rng, settings, label, attempts=200):
     events = []
     for index, (threshold, ratio) in enumerate(settings):
         others = {(RESET_THRESHOLD, RESET_RATIO)}
@@ -154,7 +158,7 @@ def settings_events():
         if index + 1 < len(settings):
             others.add(settings[index + 1])
         others.discard((threshold, ratio))
-        for _ in range(200):
+        for _ in range(attempts):
             saturate = threshold >= 240 or rng.random() < 0.3
             rows = random_event(rng, rng.randint(1, 9), 20, 254, saturate)
             expect = evaluate_event(rows, threshold, ratio)
@@ -162,8 +166,33 @@ def settings_events():
                 break
         else:
             raise RuntimeError(f"no distinguishing event for settings {threshold}, {ratio}")
-        events.append((f"settings {index}", rows, threshold, ratio))
+        events.append((f"{label} {index}", rows, threshold, ratio))
     return events
+
+
+# Settings steps set
+
+# Neighbouring events differ in one setting only, alternately the threshold and R,
+# so that a single register write fits between the first beats of back-to-back events.
+def settings_step_events():
+    rng = random.Random(0x57E9)
+    thresholds = [8 * i for i in range(12)]
+    low_ratios = list(range(0, 16, 4)) * 3
+    high_ratios = list(range(32, 64, 8)) * 3
+    rng.shuffle(thresholds)
+    rng.shuffle(low_ratios)
+    rng.shuffle(high_ratios)
+    settings = []
+    threshold, ratio = RESET_THRESHOLD, RESET_RATIO
+    for step in range(24):
+        if step % 2 == 0:
+            threshold = thresholds[step // 2]
+            if threshold == (settings[-1][0] if settings else RESET_THRESHOLD):
+                threshold += 4
+        else:
+            ratio = (high_ratios if step % 4 == 1 else low_ratios)[step // 2]
+        settings.append((threshold, ratio))
+    return distinguishing_events(rng, settings, "settings step", attempts=2000)
 
 
 # Corner set
@@ -413,6 +442,7 @@ CASE_SETS = {
     "workload": workload_events,
     "corners": corner_events,
     "settings": settings_events,
+    "settings_steps": settings_step_events,
 }
 
 

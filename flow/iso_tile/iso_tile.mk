@@ -92,7 +92,7 @@ tile-check-floorplan: $(TILE_CHECK_DB)
 	CHECK_DB=$(TILE_CHECK_DB) $(TILE_CHECK)
 
 # The check must reject a tile with one pin moved to the west edge.
-tile-check-floorplan-fails: $(TILE_RESULTS)/3_place.odb
+tile-check-floorplan-fails: $(TILE_CHECK_DB)
 	mkdir -p $(TILE_WORK)/check
 	CHECK_DB=$< CHECK_BAD_DB=$(TILE_WORK)/check/west_pin.odb \
 	  $(TILE_OPENROAD) $(ROOT)/flow/iso_tile/west_pin.tcl
