@@ -2,7 +2,7 @@
 Tower isolation engine: integration notes
 ==========================================
 
-``iso_engine`` is delivered as a hard macro for IHP SG13G2. It is square, about 2.17 mm on a side
+``iso_engine`` is delivered as a hard macro for IHP SG13G2. It is square, about 2.11 mm on a side
 (the outline is fixed at RTL freeze), and contains six copies of the hardened tile ``iso_tile`` and
 twelve ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros. The chip sees only the top's pins.
 

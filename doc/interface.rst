@@ -220,13 +220,17 @@ A transfer follows four phases:
 
 The engine samples ``reg_req`` at s0. The request crosses to ``clk``, the access is done, and the
 acknowledge crosses back. ``reg_ack`` rises a few ``sc_clk`` cycles later at sa. The number
-depends on the phase between the clocks, and the requester must not assume one. A write to
-BIST_MODE is acknowledged only when the mode change has completed. The first edge that can sample
+depends on the phase between the clocks, and the requester must not assume one. As an example, at
+40 MHz a register write is acknowledged about 175 ns after ``reg_req`` rises, and the whole
+handshake, until ``reg_ack`` is low again, takes about 375 ns. A write to BIST_MODE that changes the
+mode is acknowledged only when the change has completed. The first edge that can sample
 ``reg_req`` after ``sc_rst_n`` is the third rising ``sc_clk`` edge after ``sc_rst_n`` rises.
 
-After a read ``reg_rdata`` holds the register's value. After a write it holds the register's new
-value as read back, which is 0 for BIST_COMMAND and for a cleared counter. Outside ``reg_ack`` the
-value of ``reg_rdata`` is not to be used, and after ``sc_rst_n`` it is 0.
+For a read and for a write, ``reg_rdata`` holds the register's value two ``clk`` cycles after the
+access starts in the ``clk`` domain (for a BIST_MODE write that changes the mode, at its end).
+After a write this is the new value, which reads 0 for BIST_COMMAND and BIST_FAIL, and for a
+cleared counter unless a count meets the write. Outside ``reg_ack`` the value of ``reg_rdata`` is not to be used, and after ``sc_rst_n``
+it is 0.
 
 Registers
 =========
@@ -278,7 +282,8 @@ acknowledged.
      - BIST_MODE
      - RW [0]
      - 0x0000
-     - 1 enters BIST mode and 0 leaves it, acknowledged when done
+     - 1 enters BIST mode and 0 leaves it, acknowledged when done, reads 1 only while the mode
+       is active (as STATUS bit 0)
    * - 0x7
      - BIST_COMMAND
      - WO [1:0]
@@ -316,17 +321,19 @@ acknowledged.
      - Meaning
    * - 0
      - ``bist_mode``
-     - BIST mode is active (from the end of entry to the start of leaving)
+     - BIST mode is active, from the end of entry to the start of leaving
    * - 1
      - ``bist_busy``
-     - a command is running
+     - a command is running, including five idle cycles after its last access
    * - 2
      - ``bist_done``
-     - the last command has finished, cleared when the next one starts
+     - the last command has finished and its fail bits are final. Cleared when the next command
+       starts, and kept through an ignored command and after BIST mode is left.
    * - 3
      - ``engine_idle``
-     - nothing is in flight in the writer, the slots, the reader, the tiles, the merge or the
-       output (an open event counts as in flight)
+     - nothing is in flight. It is 0 from the edge that accepts an event's first beat until the
+       edge after ``cand_valid`` falls at the end of that event, and for the rows of a dropped
+       event until they have left the tiles.
 
 Tile ports
 ==========
@@ -408,10 +415,12 @@ rising edges of its ``clk``.
      - chain outputs, tied 0 in the RTL and stitched by the flow
 
 Rows come at least 12/``SEED_LANES`` cycles apart (2 at six lanes, 3 at four) with any larger gap.
-A row with ``row_first`` sets the row count to 0. The tile latches ``cfg_threshold`` and
-``cfg_ratio`` when the event's row 4 enters and ignores them at other rows. If row 19 is on
-``row_data`` in the cycle before edge T, the tile input register takes it at T, and ``best_valid``
-is high in the cycle after edge T+5 (T+6 at four lanes).
+A row with ``row_first`` sets the row count to 0. A row without ``row_first`` outside an event, or
+after row 19, is ignored. The tile input register takes ``row_data`` at every edge, so the data
+need only be valid in cycles with ``row_valid``. The tile takes ``cfg_threshold`` and ``cfg_ratio``
+from the pins at the edge at which the event's row 4 enters and ignores them at other rows. If row
+19 is on ``row_data`` in the cycle before edge T, the tile input register takes it at T, and
+``best_valid`` is high in the cycle after edge T+5 (T+6 at four lanes).
 
 ::
 
@@ -420,8 +429,9 @@ is high in the cycle after edge T+5 (T+6 at four lanes).
    best_valid      0    0    0    0    0    0    1    0     (six lanes)
    best_           old  old  old  old  old  old  new  new
 
-The ``best_`` outputs hold their value from the ``best_valid`` cycle until the next pulse. An empty
-entry is all zeros.
+The ``best_`` outputs hold their value from the ``best_valid`` cycle until the next pulse. Their
+flops have no reset, so from reset until the first ``best_valid`` their value is undefined. An
+empty entry is all zeros.
 
 Requests that meet
 ==================
@@ -437,19 +447,23 @@ either result.
    * - Requests that meet
      - Outcome
    * - A register transfer and ``rst_n``, before ``reg_ack`` has risen
-     - ``reg_ack`` stays low during the reset. After the reset the access is performed with its
-       held address and data, again if it had already been done, and acknowledged. A write leaves
-       the written value, and a read returns the value after the reset (the reset value of the
-       register).
+     - From the fall of ``rst_n``, ``reg_ack`` does not rise until the access has been performed
+       again after the reset, and an acknowledge already on its way is discarded. The access is
+       repeated with its held address and data, also if it had already been done, and
+       acknowledged. A write leaves the written value, and a read returns the value read after
+       the reset (the reset value for a register that has not changed since).
    * - A register transfer and ``rst_n``, after ``reg_ack`` has risen
-     - The transfer is complete. If ``reg_req`` is still high when the ``clk`` side leaves reset,
-       the access is performed once more, so a written register ends at its written value or at
-       its reset value, and the order is free.
+     - The transfer is complete, and ``reg_ack`` stays high until ``reg_req`` falls. If
+       ``reg_req`` is still high when the ``clk`` side leaves reset, the access is performed once
+       more, so a written register ends at its written value or at its reset value, and the order
+       is free.
    * - A register transfer and ``sc_rst_n``
-     - ``reg_ack`` and the request level are cleared and the transfer is not acknowledged. Its write
-       may or may not take effect, and if it does, only with its own address and data. A
-       ``reg_req`` held high through the reset starts a new transfer at the first working
-       ``sc_clk`` edge, which is acknowledged as usual.
+     - ``reg_ack`` and the request level are cleared and the transfer is not acknowledged. If the
+       access has not been answered when the request level falls in the ``clk`` domain, the
+       ``clk`` side returns to idle without an acknowledge. The write may or may not take effect,
+       and if it does, only with its own address and data. A ``reg_req`` held high through the
+       reset starts a new transfer at the first working ``sc_clk`` edge, which is acknowledged as
+       usual.
    * - A register transfer and both resets
      - The transfer is lost. A ``reg_req`` held high through both resets is served once both domains
        are out of reset.
@@ -464,8 +478,9 @@ either result.
    * - A write of 1 to BIST_MODE and events in flight
      - An open incomplete event is dropped at once and counted, also when its link has stopped.
        Complete events drain and their candidates are right. Beats are dropped and counted from
-       the edge at which the request reaches ``clk``. Between the rise of ``reg_req`` and that edge
-       the order is free, and every beat after ``reg_ack`` rises is dropped.
+       the second edge after the access starts in the ``clk`` domain. Between the rise of
+       ``reg_req`` and that edge the order is free, and every beat after ``reg_ack`` rises is
+       dropped.
    * - A write of 0 to BIST_MODE and new events
      - A running command finishes first. A first beat before the rise of ``reg_req`` is dropped and
        a first beat after the rise of ``reg_ack`` is accepted. In between the order is free.
@@ -486,11 +501,12 @@ either result.
    * - A counter increment and a clearing write in one cycle
      - The order is free. The increment may be lost, and the counter and the write's ``reg_rdata``
        read 0 or 1.
-   * - A BIST command while a command runs, or outside BIST mode
-     - The command is ignored and acknowledged at once. STATUS and BIST_FAIL are unchanged.
+   * - A BIST command while a command runs, outside BIST mode, or with the value 0
+     - The command is ignored and acknowledged as usual. It changes neither STATUS (``bist_done``
+       included) nor BIST_FAIL.
    * - A write to BIST_PATTERN or BIST_ADDRESS while a command runs
-     - Not allowed. The result of the running command is then undefined. Software writes these
-       registers only while ``bist_busy`` is 0.
+     - The register takes the new value. The running command keeps the copy taken at its start
+       for its writes and compares, and the next command uses the new value.
    * - A write to THRESHOLD or RATIO in BIST mode
      - The write takes effect and applies to events after BIST mode is left.
    * - ``rst_n`` during a memory test command

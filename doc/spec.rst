@@ -117,24 +117,33 @@ Each bank holds three events in rotating slots. The word address is slot x 20 + 
 row 19 is word 59). Words 60 to 63 are not used by events. At each accepted first beat the
 writer takes the next slot in rotation (0, 1, 2, 0 and so on). The pointer advances only for
 accepted events. A slot is busy from its event's first beat until the fetch of its row 19 has
-been issued, or until its event is dropped, which frees it at once.
+been issued, or until its event is dropped, which frees it at once. A first beat sees the busy
+flags as they stood before its edge, so a slot that is freed in the same cycle still counts as busy
+and that event is an overrun.
 
 **Write.** In the cycle after the edge that captured a row's upper half, all twelve macros are
 written at that row's address from the assembled-row register, and the macros sample the write at
 the next edge. The path from the register to the data pins has only buffers on it. A write always
-wins the macro port.
+wins the macro port, and a fetch that meets it in the same cycle waits for the next cycle without
+a write.
 
 **Read.** The reader follows the slots in order and skips the slot of a dropped event. It issues
 the fetch of row r at an edge later than row r's write edge, in any cycle without a write. The
 bank read register (128 bits per bank) has a load enable and holds its row until the tile input
 register takes it, which gives a prefetch of one row. Rows go to the tiles no closer than
 12/``SEED_LANES`` cycles apart, which is 2 at six lanes and 3 at four. All six banks and tiles
-work in lockstep, with the same address in the same cycle.
+work in lockstep, with the same address in the same cycle. A fetch lands in the read register three
+cycles after it is requested. It is therefore requested as soon as the row that it replaces will
+leave the read register within two cycles, and at the latest 12/``SEED_LANES`` cycles after the
+previous row went to the tiles, provided its row has been written.
 
 With the prefetch, a collision with a write only moves a fetch and never the tile's pace. For
 example, at four lanes the writer uses every second cycle of a back-to-back event while the tiles
 take a row every third cycle, so some fetches fall on write cycles. Each such fetch moves to the
 next free cycle, and the read register still holds the next row in time.
+
+When an event is dropped, the rows that were already fetched still go to the tiles. They can
+never include row 19, and the next ``row_first`` restarts the tiles, so they produce no candidates.
 
 Seed rule
 =========
@@ -166,7 +175,9 @@ neighbour of position p, and every tile applies the same rule at the wrap. As an
 two equal towers at the same eta, one at phi 71 and one at phi 0. The tower at phi 0 needs only
 to be at least its lower neighbour at phi 71, while the tower at phi 71 must be greater than its
 upper neighbour at phi 0. The tower at phi 0 is the seed. In general, of two equal adjacent
-towers the one at higher eta, or at equal eta and higher phi, wins the local maximum.
+towers the one at higher eta, or at equal eta and higher phi, wins the local maximum. For
+example, a flat 3x3 block of equal towers in a lower surround gives exactly one seed, at its corner
+of highest eta and highest phi.
 
 A tower of 0 is never a seed, because it cannot be greater than its upper neighbours. Every seed
 therefore has a core ET of at least 1, and a core ET of 0 marks an empty entry.
@@ -219,12 +230,34 @@ Kept list
 
 Each tile keeps its four best seeds of the event, ordered by higher reported core ET, then lower
 phi, then lower eta. Local phi order within a strip is the same as global phi order. With fewer
-than four seeds the remaining entries are empty (all fields 0). The list is cleared for each event.
+than four seeds the remaining entries are empty (all fields 0). The list is cleared at the second
+edge after row 4 enters the tile, which is before the first seeds of eta 0 are inserted. Seeds of
+a dropped event therefore never reach the next event's list.
 
-If row 19 enters the tile input register at edge T, ``best_valid`` and the list are driven from
-the register loaded at edge T+5 at six lanes and T+6 at four lanes. ``best_valid`` is a one-cycle
-pulse, and the ``best_`` outputs hold their value until the next pulse. An event whose row 19
-never arrives produces no ``best_valid``, and the next ``row_first`` starts afresh.
+The tile works on each row in a fixed pipeline. If row 19 enters the tile input register at edge
+T, the stages at six lanes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Stage
+   * - T+1
+     - column sums and the seed flags of all twelve positions
+   * - T+2, T+3
+     - core and box windows, six positions at each edge
+   * - T+3, T+4
+     - R x core and the annulus
+   * - T+4, T+5
+     - kept-list inserts, with the isolation compare
+   * - T+5
+     - ``best_`` register and ``best_valid`` loaded
+
+At four lanes each position stage takes three edges (windows at T+2 to T+4), and ``best_valid``
+is driven from the register loaded at T+6. ``best_valid`` is a one-cycle pulse, and the ``best_``
+outputs hold their value until the next pulse. An event whose row 19 never arrives produces no
+``best_valid``, and the next ``row_first`` starts afresh.
 
 Merge and output
 ================
@@ -232,9 +265,15 @@ Merge and output
 The top captures the six lists at ``best_valid`` (all tiles pulse in the same cycle), adds 12k to
 the phi of every non-empty entry of tile k, and merges the 24 entries into the event's eight under
 the order of higher core ET, then lower phi (numeric, 0 to 71), then lower eta. Empty entries stay
-all zeros and sort last. The merge first merges pairs of lists (three merges of 4 + 4) and then the
-three results. For example, entry (ET 80, eta 3, local phi 5) of tile 2 leaves as phi 29, and it
-goes ahead of an entry with ET 80 at eta 1 and phi 30.
+all zeros and sort last. For example, entry (ET 80, eta 3, local phi 5) of tile 2 leaves as phi 29,
+and it goes ahead of an entry with ET 80 at eta 1 and phi 30.
+
+The merge has three stages after the capture at E10. At E11 three odd-even merges of 4 + 4 combine
+tiles 0 and 1, 2 and 3, and 4 and 5 into ranked lists of eight. E12 and E13 select the best eight
+of the first two lists and sort them. From E14 to E21 the output merges that list with the third
+one, one entry per cycle. Where two entries from different strips meet, only their ET is compared
+and the lower strip wins a tie. This is the order of the rule, because every phi of a lower strip
+is lower.
 
 The eight candidates are the best eight of the 24 kept entries, not of every seed in the event.
 If tile 0 finds six seeds that are all higher than any other seed of the event, only its best four
@@ -268,18 +307,14 @@ removed.
      - bank read register loaded
    * - E4
      - tile input register loaded (edge T of the kept-list timing)
-   * - E5
-     - column sums
-   * - E6, E7
-     - core and box windows
-   * - E7, E8
-     - seed and isolation tests
-   * - E9
-     - kept list final, ``best_valid`` driven (T+5)
+   * - E5 to E9
+     - tile stages T+1 to T+5 (`Kept list`_), ``best_valid`` driven from E9
    * - E10
      - merge input registers capture the six lists
-   * - E11 to E13
-     - merge stages
+   * - E11
+     - three merges of 4 + 4
+   * - E12, E13
+     - best eight of the first two lists, sorted
    * - E14
      - output register loaded with rank 0
    * - E15
@@ -289,10 +324,18 @@ removed.
    * - E22
      - receiver captures rank 7
 
-At four lanes the tiles take a row every 3 cycles instead of 2. Over the 19 row intervals of a
-back-to-back event the reader falls 19 cycles behind the writer, and the kept list needs one cycle
-more (T+6). The latency is then at most 22 + 19 + 1 = 42 cycles, which is the four-lane limit.
-Beat gaps inside an event only shorten the four-lane latency, because the reader catches up.
+At four lanes the tiles take a row every 3 cycles instead of 2. Over the 19 row intervals of an
+event whose beats come without gaps the reader falls 19 cycles behind the writer, and the kept
+list needs one cycle more (T+6). The latency is then at most 22 + 19 + 1 = 42 cycles, which is the
+four-lane limit. Beat gaps inside an event only shorten the four-lane latency, because the reader
+catches up.
+
+Two cases at four lanes lie outside that bound. When events arrive faster than one every 60
+cycles, each one waits for the rows of the one before, and the latency grows with the backlog
+until an event overruns. The event that follows a dropped partial event can come out 43 cycles
+after its last beat, one over the limit, because the dropped event's rows that were already
+fetched go to the tiles first. This is a known miss of the four-lane build. Events that come no
+faster than one every 60 cycles and do not follow a dropped event meet 42.
 
 The input limits the rate to one event every 40 cycles at six lanes, and the tiles to one every 60
 at four lanes. Both are within the required one event every 63 cycles. At six lanes an overrun
@@ -344,7 +387,8 @@ stops stays open, and keeps its slot, until the next ``tower_first``, a change t
      - not counted
 
 For example, a whole event refused by an overrun adds 1 to EVENTS_OVERRUN and 40 to BEATS_DROPPED.
-The counters saturate at 0xFFFF.
+The counters saturate at 0xFFFF. Each count is registered at the edge at which its cause is seen
+(for a beat, the edge that takes it), and the counter changes at the next edge.
 
 Slow control
 ============
@@ -357,8 +401,15 @@ registers cross as qualified data. On the synchronised rising edge the ``clk`` s
 access, loads the result into a read-data register without reset, and raises an acknowledge level,
 which crosses back through ``sync_2ff``. The ``sc_clk`` side then takes the read data into
 ``reg_rdata`` and raises ``reg_ack``. Neither reset can therefore change the address, data or
-result of a transfer while the other side uses them. A third synchroniser on ``sc_clk``, cleared by
-the ``clk`` reset, holds ``reg_ack`` low while the ``clk`` side is in reset.
+result of a transfer while the other side uses them.
+
+A third synchroniser on ``sc_clk`` (``u_sync_clk_ready`` in ``reg_port``) is cleared at once by the
+``clk``-domain reset and released two ``sc_clk`` edges after that reset ends. ``reg_ack`` can rise
+only while it is set, which keeps an acknowledge from rising while the ``clk`` side is in reset or
+has just left it. The ``clk`` side answers every access two ``clk`` cycles after it starts
+(``access_valid``), apart from a write to BIST_MODE that changes the mode. If the synchronised
+request falls before the answer, which only an ``sc_rst_n`` can cause, the ``clk`` side returns to
+idle without acknowledging.
 
 Memory test
 ===========
@@ -368,24 +419,36 @@ domain, with ``A_BIST_CLK`` on the bank clock. A sequencer runs March C- on all 
 parallel, or single word writes and read-compares. The data word is a 16-bit background pattern P
 repeated four times across the 64 bits. Each read is compared with the expected word beside the
 bank read register, and a mismatch sets the macro's sticky fail bit, so only twelve wires return to
-the spine. The bit masks (``A_BM``, ``A_BIST_BM``) and ``A_DLY`` are tied high.
+the spine. The fail bits are clocked by the ungated ``clk``, so a clear is not lost behind a
+closed bank gate. The bit masks (``A_BM``, ``A_BIST_BM``) and ``A_DLY`` are tied high.
 
-**Entering BIST mode.** A write of 1 to BIST_MODE makes the engine drop an open incomplete event
-at once and refuse every new beat, both counted as in `Framing errors and overrun`_. Complete
-events drain through the reader, tiles, merge and output, and their candidates come out as usual.
-When the engine is idle, ``A_MEN`` and ``A_BIST_MEN`` are low and the bank gates are forced open,
-and ``A_BIST_EN`` rises with a quiet edge (no access) before and after the change. The mode is then
-active and the write is acknowledged. The wait from the write reaching the ``clk`` domain to its
-acknowledge is at most 160 ``clk`` cycles at six lanes and 300 at four lanes. We bound it by three
-complete events, one for each slot, drained at the engine's rate, plus the last event's latency and
-the change of ``A_BIST_EN``, which gives 3 x 40 + 22 + 5 = 147 and 3 x 60 + 42 + 5 = 227 cycles.
+**Entering BIST mode.** A write of 1 to BIST_MODE raises ``bist_request`` at the edge after the
+access starts. From the next edge the engine drops an open incomplete event and refuses every new
+beat, both counted as in `Framing errors and overrun`_. Complete events drain through the reader,
+tiles, merge and output, and their candidates come out as usual. The drain waits at least two
+cycles, so that ``engine_idle`` has seen the refused beats, and then until ``engine_idle`` is 1.
+The bank gates are then forced open with ``A_MEN`` and ``A_BIST_MEN`` low, and ``A_BIST_EN`` rises
+two cycles later. The gates stay forced open for the whole of BIST mode. The mode becomes active
+three cycles after the edge that changes ``A_BIST_EN``, and the acknowledge level rises one cycle
+later.
+
+The wait from the write reaching the ``clk`` domain to its acknowledge is at most 160 ``clk``
+cycles at six lanes and 300 at four lanes. We bound it by three complete events, one for each
+slot, drained at the engine's rate, plus the last event's latency and the change of ``A_BIST_EN``,
+which gives 3 x 40 + 22 + 5 = 147 and 3 x 60 + 42 + 5 = 227 cycles. Seen at the pins, from the rise
+of ``reg_req`` to the rise of ``reg_ack``, the synchronisers add 4 ``clk`` and 5 ``sc_clk`` cycles
+to the limit.
 
 **Leaving BIST mode.** A write of 0 waits for a running command to finish, then ``A_BIST_EN``
-falls with the same quiet edges and the write is acknowledged. Events are accepted again from the
-edge after the acknowledge level rises in the ``clk`` domain. A write of the value that BIST_MODE
-already has completes at once.
+falls. The bank gates stay forced open for three cycles after that edge, and the acknowledge level
+rises one cycle later, four cycles after the change. ``bist_request`` falls at the same edge as the
+acknowledge level rises, so beats are accepted again from the next edge. A write of the value that
+BIST_MODE already has is answered like any other access.
 
-**Commands.** Commands run only in BIST mode and when no command is running.
+**Commands.** Commands run only in BIST mode and when no command is running. A command takes a
+copy of BIST_PATTERN and BIST_ADDRESS when it starts. The data it writes and the word it compares
+against both come from that copy, so a write to either register during a command applies to the
+next command only.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +464,8 @@ already has completes at once.
    * - Read-compare
      - reads BIST_ADDRESS and compares it with P x 4
 
-``bist_busy`` is set while a command runs, and ``bist_done`` is set at its end and cleared when the
-next command starts.
+After its last access a command stays busy long enough for the compare of a last read to reach
+the fail bits, so they are final by the time ``bist_done`` is set. The status bits are defined in the interface document.
 
 **The A_BIST_EN rule.** The macro allows no read or write in the cycle before or after a change
 of ``A_BIST_EN``. It may therefore change only with ``A_MEN`` and ``A_BIST_MEN`` low and the bank
@@ -421,7 +484,7 @@ Each reset is asserted asynchronously and released through ``reset_sync`` (two f
 domain. After a pin rises, the internal reset is released at the second rising edge of its clock,
 and the third rising edge is the first at which the domain works. For ``clk`` this is the first
 edge that can capture a tower beat, and for ``sc_clk`` the first that can sample ``reg_req``. No
-port accepts a transfer while the logic behind it is in reset, and ``reg_ack`` stays low while
+port accepts a transfer while the logic behind it is in reset, and ``reg_ack`` does not rise while
 either reset is active.
 
 .. list-table::
@@ -464,22 +527,28 @@ Test
 ====
 
 Both levels have full scan with ``sg13g2`` scan flops. Shift runs both clocks at 50 ns. The
-clock gates use ``sg13g2_slgcp_1`` with the test enable driven by ``scan_en`` or ``test_mode``. With
+clock gates are ``sg13g2_slgcp_1`` cells. The gates instantiated in the RTL take ``scan_en`` on their
+test enable, and the gates that synthesis infers take ``scan_en`` OR ``test_mode``. With
 ``test_mode`` high the internal resets come straight from the ``rst_n`` and ``sc_rst_n`` pins. A 0
 shifted into a synchroniser's second stage then cannot reset the chains during shift. ``A_MEN`` and
 ``A_BIST_MEN`` are held low as well, which keeps every scanned state away from the macros.
+``test_mode`` clears the sequencer's ``bist_men`` after its flop in ``reg_block``, and
+``sram_64x64`` gates both enables again at the macro pins.
 
 The top has seven chains. Chain 0 holds the ``sc_clk`` flops. Chains 1 to 6 hold ``clk`` flops,
 and chain k ends with tile k-1's two chains. No chain mixes clocks or ends on a synchroniser's first
-stage. The chain lengths follow from scan insertion and are recorded in the run records.
+stage. The tile's two chains hold 719 flops each, and chain 0 takes the western half of the tile.
+The top's chain lengths follow from its scan insertion.
 
 Floorplan
 =========
 
-**Tile.** ``iso_tile`` is a 1:2 rectangle at 58% starting utilization, with every pin on its south
-(long) edge. Its logic is sliced by phi column. Each column's history and sums sit above that
-column's ``row_data`` pins. It routes on Metal1 to Metal4, and its horizontal Metal5 straps are its
-supply pins.
+**Tile.** ``iso_tile`` is a 1:2 rectangle at 58% starting utilization, 869.76 x 434.70 um (see
+`Outlines`_), with every pin on Metal2 on its south (long) edge. Its logic is sliced by phi column.
+The eight pins of ``row_data`` column j sit under the sixteenth of the edge that holds column j, so
+each column's history and sums sit above its own pins. ``clk`` is at the middle of the edge, the
+other inputs lie to the west of it and the kept-list outputs to the east. It routes on Metal1 to
+Metal4, and its horizontal Metal5 straps are its supply pins.
 
 **Top.** ``iso_engine`` is square. The tiles and their banks form two columns of three units. A
 unit is, from north to south, the tile, a read channel, the ``lo`` macro with its pins facing
@@ -523,7 +592,7 @@ clocks and the bank read register) and one for the merge and output. A root gate
 about 3.5 ns before the flops behind it. Its enable therefore comes from an ordinary flop on the
 ungated clock that decided one cycle earlier, with little logic after it. No enable register sits on the
 early root branch, because a scan hop from such a register to a late flop would miss shift-mode
-hold.
+hold. In the table T is the edge at which a row enters the tile input register.
 
 .. list-table::
    :header-rows: 1
@@ -536,18 +605,25 @@ hold.
        across gaps between the halves), for every fetch, in BIST mode, during reset (forced), and
        for the quiet edges around a change of ``A_BIST_EN``
    * - Tile
-     - from the cycle before an event's row 0 reaches the tile through the edge that clears
-       ``best_valid``
+     - for each row, edges T to T+7 (T+8 at four lanes), and while a fetched row waits in the
+       read register
    * - Merge and output
-     - from before ``best_valid`` is captured until the edge that clears ``cand_valid`` after the
-       eighth beat
+     - for row 19, edges T+1 to T+19 (T+20 at four lanes), which covers the capture of the lists
+       and the edge that clears ``cand_valid`` after the eighth beat
 
+The six tile gates share one enable flop, and the merge gate has its own. The six bank gates
+share one enable, the OR of the sequencer's enable flop and the force flop of the register block.
 ``A_MEN``, ``A_WEN`` and ``A_REN`` decide whether an open bank gate leads to an access. A pulse
-output behind a gate keeps its gate open for the edge that clears it.
+output behind a gate keeps its gate open for the edge that clears it, and the tile and merge holds
+above include one spare edge.
 
 The assembled-row halves and the bank address and enable registers have no notice of their loads,
 so they use leaf gates beside them, enabled in the same cycle from ``tower_valid`` and the beat
-parity, and clocked like the other port registers.
+parity (the bank command register also for a fetch), and clocked like the other port registers.
+The bank read register and the merge stage registers also load through leaf gates behind their
+root gates. For the read register this keeps a load-enable mux off the macro read path
+(`Read path`_). Synthesis infers a further gate for each register enable that covers 8 bits or
+more.
 
 Insertion delay at the slow corner is at most 5.1 ns to any flop, split as 3.3 ns from the ``clk``
 pin to a tile's clock pin, 1.5 ns inside the tile and 0.3 ns of margin. The bank read registers and
@@ -567,11 +643,11 @@ port.
 Power
 =====
 
-Tiles have Metal1 rails, sparse Metal4 straps and horizontal Metal5 straps. The top has Metal5
-straps over the macros, which join their Metal4 supply pins, and a grid on TopMetal1 and
-TopMetal2, which joins each tile's Metal5 straps from TopMetal1. The static drop limit of 3% per
-rail is shared as 2.0% inside the tile and 1.0% in the top, because the drops of the two levels
-add. TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them for more than
+Tiles have Metal1 rails, sparse Metal4 straps 2 um wide and horizontal Metal5 straps 4 um wide,
+both at a pitch of 75.6 um. The top has Metal5 straps over the macros, which join their Metal4
+supply pins, and a grid on TopMetal1 and TopMetal2, which joins each tile's Metal5 straps from
+TopMetal1. The static drop limit of 3% per rail is shared as 2.0% inside the tile and 1.0% in the
+top, because the drops of the two levels add. TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them for more than
 50 um, in straps and rings too.
 
 Sizes and margins
@@ -580,44 +656,50 @@ Sizes and margins
 Cell counts
 -----------
 
-``SEED_LANES`` is set to the value whose tile cell count at first synthesis is nearer 17,000. The
-outlines below are then recomputed from the measured cell area, and the outline is fixed at RTL
-freeze.
+``SEED_LANES`` is set to the value whose tile cell count at first synthesis is nearer 17,000.
+Six lanes is nearer, so ``SEED_LANES`` is 6. The outlines below are recomputed from the measured
+cell area, and the outline is fixed at RTL freeze. The quick synthesis is Yosys with ABC on the
+slow library, and the flow's synthesis infers the clock gates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 30 36
 
    * - Item
      - Estimate
      - First synthesis
    * - Tile cells at six lanes
      - 17,000 (about 1,550 flops)
-     - **to be measured at first synthesis**
+     - 12,923 (1,435 flops) in the quick synthesis, 15,290 (1,438 flops) in the flow
    * - Tile cells at four lanes
      - 
-     - **to be measured at first synthesis**
+     - 11,591 (1,366 flops) in the quick synthesis
    * - ``SEED_LANES``
      - 6
-     - **to be measured at first synthesis**
+     - 6
    * - Tile cell area
      - 240,000 um2
-     - **to be measured at first synthesis**
+     - 213,152 um2 on the floorplan database
    * - Top's own logic
      - 12,000 cells (about 2,900 flops)
-     - **to be measured at first synthesis**
+     - 12,327 cells (3,308 flops) in the quick synthesis, tile and macros as black boxes
 
 Outlines
 --------
 
-The tile's core area is its cell area divided by 0.58. At the estimate this is 240,000 / 0.58 =
-413,800 um2, and a 1:2 rectangle of that area has a short side of sqrt(413,800 / 2) = 455 um, so
-the tile is 455 x 910 um with its 910 um edge horizontal.
+The tile's core area is its cell area divided by 0.58. The cell area is taken on the floorplan
+database, after ABC's buffers are removed and the scan flops are swapped in, because both change
+it. That gives 213,152 / 0.58 = 367,500 um2. The die is a 1:2 rectangle with a margin of 4.8 um at
+its short edges and one row (3.78 um) at its long edges, and the core is rounded to whole rows
+and sites. The core is then 860.16 x 427.14 um (113 rows), the die 869.76 x 434.70 um
+(0.378 mm2) with its long edge horizontal, and the starting utilization 58.01%. The earlier
+estimate of 455 x 910 um came from the estimated 240,000 um2 of cells.
 
-A unit is 455 um of tile, an 80 um read channel, two macros of 64.36 um and a 60 um bank channel,
-which is 723.7 um, and three units are 2,171 um tall. Two columns of 910 um leave 2,171 - 1,820 =
-351 um for the spine when the die is square. The die is then about 2,171 um on a side (4.71 mm2).
-The macro is 784.48 um wide, which leaves a gap of 125.5 um on the spine side of each column.
+A unit is 434.70 um of tile, an 80 um read channel, two macros of 64.36 um and a 60 um bank
+channel, which is 703.42 um, and three units are 2,110.26 um tall. Two columns of 869.76 um leave
+2,110.26 - 1,739.52 = 370.74 um for the spine when the die is square, which is more than the
+narrowest spine of 350 um. The die is then about 2,110 um on a side (4.45 mm2). The macro is
+784.48 um wide, which leaves a gap of 85.28 um on the spine side of each column.
 
 Channels and spine
 ------------------
@@ -647,10 +729,10 @@ of the top.
        140, beside the address registers and their delay cells
      - 250
      - 56%
-   * - Spine, 351 um
+   * - Spine, 370.74 um
      - about 500 vertical wires between unit rows
-     - 836 on Metal4
-     - 60%
+     - 882 on Metal4
+     - 57%
    * - Macro rows of a unit, 128.7 um
      - about 97 of the 290 input wires, on Metal5
      - 268 less the macro straps
