@@ -47,7 +47,11 @@ module iso_engine_tb;
   localparam int SET_CORNERS = 1;
   localparam int SET_SETTINGS = 2;
   localparam int SET_STEPS = 3;
-  localparam int SET_COUNT = 4;
+  localparam int SET_MARGINS = 4;
+  localparam int SET_SATURATION = 5;
+  localparam int SET_ISOLATION = 6;
+  localparam int SET_ORDERING = 7;
+  localparam int SET_COUNT = 8;
   localparam int MAX_EVENTS = 128;
   localparam int MAX_SENT = 1024;
 
@@ -163,7 +167,11 @@ module iso_engine_tb;
       SET_WORKLOAD: return "workload";
       SET_CORNERS: return "corners";
       SET_SETTINGS: return "settings";
-      default: return "settings_steps";
+      SET_STEPS: return "settings_steps";
+      SET_MARGINS: return "seed_margins";
+      SET_SATURATION: return "saturation";
+      SET_ISOLATION: return "isolation";
+      default: return "ordering";
     endcase
   endfunction
 
@@ -867,6 +875,7 @@ module iso_engine_tb;
     logic [15:0] overruns;
     logic [15:0] beats;
     bit mandatory;
+    int record;
     junk_idle = 1'b1;
     shortest = 0;
     first = 0;
@@ -898,6 +907,27 @@ module iso_engine_tb;
       expect_reg(ADDR_EVENTS_DROPPED, 16'h0000, 16'hFFFF, "back_to_back, EVENTS_DROPPED");
       if (missing == 0 && errors == errors_before) shortest = spacings[i];
     end
+
+    // A complete event, at once a one- to three-beat event, at once a new event, which aims at a
+    // free slot while the complete event may still hold its own (the reader is slower at four
+    // lanes). A fourth event moves the rotation on, so the complete event takes every slot in turn.
+    // At four lanes the last two come faster than the rate, so their latency is not bounded.
+    clear_counters();
+    events_before = out_events;
+    for (int length = 1; length <= 3; length++) begin
+      for (int turn = 0; turn < 3; turn++) begin
+        drain();
+        record = push_event(SET_WORKLOAD, 4 * turn, 0, GAP_NONE, 1'b1, 1'b0, 1'b1);
+        record = push_partial(SET_WORKLOAD, 4 * turn + 1, length, GAP_NONE);
+        record = push_event(SET_WORKLOAD, 4 * turn + 2, 0, GAP_NONE, 1'b1, 1'b0, LANES >= 6);
+        record = push_event(SET_WORKLOAD, 4 * turn + 3, 0, GAP_NONE, 1'b1, 1'b0, LANES >= 6);
+      end
+    end
+    drain();
+    if (out_events != events_before + 27)
+      fail($sformatf("back_to_back: %0d of 27 events came out behind short events", out_events - events_before));
+    check_counters(0, 9, 0, "first beats right behind short events");
+
     $display("FIGURE event_interval_cycles %0d", shortest);
     if (shortest == 0 || shortest > RATE_INTERVAL)
       fail($sformatf("back_to_back: shortest clean spacing %0d, the specification's rate is %0d",
@@ -907,6 +937,8 @@ module iso_engine_tb;
   task automatic test_corners();
     int record;
     int count;
+    int events_before;
+    int sweeps [4] = '{SET_MARGINS, SET_SATURATION, SET_ISOLATION, SET_ORDERING};
     junk_idle = 1'b1;
     count = set_events[SET_CORNERS];
     for (int index = 0; index < count; index++) begin
@@ -932,6 +964,16 @@ module iso_engine_tb;
     end
     drain();
     if (out_events != 2 * count) fail($sformatf("corners: %0d of %0d events came out", out_events, 2 * count));
+
+    // Sweeps of the seed test, the saturation flags, the isolation boundary and the list order
+    foreach (sweeps[i]) begin
+      events_before = out_events;
+      count = set_events[sweeps[i]];
+      run_stream(sweeps[i], 0, count, RATE_INTERVAL, GAP_NONE, 1'b0, 1'b1);
+      drain();
+      if (out_events != events_before + count)
+        fail($sformatf("%s: %0d of %0d events came out", set_name(sweeps[i]), out_events - events_before, count));
+    end
     check_counters(0, 0, 0, "corners");
   endtask
 
@@ -1242,6 +1284,29 @@ module iso_engine_tb;
     hit_clk_reset(CLK_RESET_EDGES, 30);
     drain();
     check_counters(0, 0, 0, "first beat at the third edge after rst_n");
+
+    // In test mode the pin drives the internal reset, so a beat at the first edge after the
+    // release is a stray beat. Test mode holds the memory enables low, so no event is sent.
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    reset_hit_transfer = 1'b1;
+    lose_in_flight();
+    repeat (CLK_RESET_EDGES) @(posedge clk);
+    #(period_ns / 8.0);
+    push_wait(cycle + 1);
+    push_stray(1, 1'b0);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    clk_release_ns = $realtime;
+    wait_queue_empty(10);
+    clk_cycles(4);
+    test_mode = 1'b0;
+    check_counters(1, 0, 0, "beat at the first edge after rst_n in test mode");
+    clear_counters();
 
     // rst_n during March C-
     enter_bist("before rst_n");
