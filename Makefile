@@ -17,8 +17,9 @@ ci:
 	  model 'python3 -m pytest -q model' \
 	  vectors 'python3 tests/gen_cases.py --check' \
 	  tile-unit 'python3 tests/tile/run_tile_test.py --build build/ci/tile_unit' \
-	  engine-function 'signoff run signoff/iso_engine.toml --only lock,design,bench -j 8 --out build/ci/engine_function' \
-	  tile-function 'signoff run signoff/iso_tile.toml --only lock,design,bench -j 8 --out build/ci/tile_function' \
+	  engine-function 'signoff run signoff/iso_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/engine_function' \
+	  tile-function 'signoff run signoff/iso_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/tile_function' \
+	  four-lanes 'bash tests/four_lanes.sh' \
 	  tile-flow '$(MAKE) tile-ci' \
 	  tile-floorplan '$(MAKE) tile-check-floorplan tile-check-floorplan-fails TILE_CHECK_DB=$(TILE_GPL_DB)' \
 	  tile-early 'signoff run signoff/iso_tile.toml --early $(TILE_GPL_DB) --out build/ci/tile_early'

@@ -31,4 +31,7 @@ export MAX_ROUTING_LAYER = Metal4
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
+
+# Clock tree, routing and finishing
+include $(TILE_FLOW)/backend.mk
 endif

@@ -29,8 +29,19 @@ TILE_FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/, \
 TILE_GPL_INPUTS = $(ROOT)/flow/iso_tile/scan_stitch.tcl
 TILE_PLACE_INPUTS = $(ROOT)/flow/iso_tile/place.tcl
 
+# The later stages are stamped with the values of their own settings from
+# backend.mk, so that a change to one of them restarts only that stage.
+TILE_CTS_INPUTS = $(ROOT)/flow/iso_tile/cts.tcl
+TILE_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
+  SKIP_CTS_REPAIR_TIMING TILE_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+TILE_GRT_INPUTS = $(ROOT)/flow/iso_tile/groute.tcl
+TILE_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
+TILE_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
+TILE_FILL_SETTINGS = FILL_CELLS
+
 tile_hash = mkdir -p $(TILE_STAMPS); \
-  { echo "$(filter-out TILE_%,$(MAKEOVERRIDES))"; sha256sum $(1); } > $@.$$$$ || exit 1; \
+  { echo "$(filter-out TILE_%,$(MAKEOVERRIDES))"; $(if $(1),sha256sum $(1);) \
+    $(if $(2),$(TILE_ORFS) $(addprefix print-,$(2)) | grep -E '^[A-Z_]+: ';) } > $@.$$$$ || exit 1; \
   if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TILE_STAMPS)/synth.sha256: FORCE
@@ -44,6 +55,18 @@ $(TILE_STAMPS)/gpl.sha256: FORCE
 
 $(TILE_STAMPS)/place.sha256: FORCE
 	@$(call tile_hash,$(TILE_PLACE_INPUTS))
+
+$(TILE_STAMPS)/cts.sha256: FORCE
+	@$(call tile_hash,$(TILE_CTS_INPUTS),$(TILE_CTS_SETTINGS))
+
+$(TILE_STAMPS)/grt.sha256: FORCE
+	@$(call tile_hash,$(TILE_GRT_INPUTS),$(TILE_GRT_SETTINGS))
+
+$(TILE_STAMPS)/route.sha256: FORCE
+	@$(call tile_hash,,$(TILE_ROUTE_SETTINGS))
+
+$(TILE_STAMPS)/fill.sha256: FORCE
+	@$(call tile_hash,,$(TILE_FILL_SETTINGS))
 
 .PHONY: FORCE
 FORCE:
@@ -61,24 +84,49 @@ $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_STAMPS)
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_STAMPS)/place.sha256
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sha256
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/grt.sha256
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha256
+	$(TILE_ORFS) do-5_2_route
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_2_route.odb $(TILE_STAMPS)/fill.sha256
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish do-gds
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-gds
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-gpl: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-gds: $(TILE_RESULTS)/6_final.gds
 
-# Abstract views
-# Each corner is written in a session of its own, because a session with both
-# corners loaded gives the fast view the slow clock-to-output.
-.PHONY: tile-abstract
-tile-abstract: $(TILE_VIEWS)/iso_tile.lef
+# Views for the top
+# Each corner is written in a session of its own, because a session with
+# several corners loaded gives every view the slow clock-to-output. The final
+# SDC comes from the flow's constraints, which leave the driving cell off clk.
+TILE_VIEW_CORNERS = slow typ fast
 
-$(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/3_place.odb
-	for corner in slow fast; do \
-	  $(TILE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)/iso_tile.lef
+
+$(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  $(TILE_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(TILE_VIEWS)
-	cp $(TILE_RESULTS)/iso_tile_slow.lib $(TILE_RESULTS)/iso_tile_fast.lib $(TILE_VIEWS)/
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  cp $(TILE_RESULTS)/iso_tile_$$corner.lib $(TILE_VIEWS)/iso_tile_$$corner.lib || exit 1; \
+	done
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/iso_tile.gds
 	cp $(TILE_RESULTS)/iso_tile.lef $(TILE_VIEWS)/iso_tile.lef
 
 # Floorplan and scan targets
