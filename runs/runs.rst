@@ -40,3 +40,43 @@ that measures them.
      -
      - 223,153
      - tile_placement.rst
+   * - tile-route-1
+     - iso_tile
+     - GDS, sign-off
+     - +0.078
+     - 0
+     - +0.029 (fast)
+     - none
+     - 0
+     - 243,540
+     - tile_signoff.rst
+   * - tile-route-2
+     - iso_tile
+     - GDS, sign-off
+     - +0.053
+     - 0
+     - +0.026 (fast)
+     - none
+     - 0
+     - 243,540
+     - tile_signoff.rst
+   * - tile-route-3
+     - iso_tile
+     - GDS, sign-off
+     - -0.082
+     - -0.082
+     - +0.043 (fast)
+     - none
+     - 0
+     - 243,540
+     - tile_signoff.rst
+   * - tile-route-4
+     - iso_tile
+     - GDS, SIGNOFF PASS (recorded)
+     - +0.186
+     - 0
+     - +0.040 (fast)
+     - none
+     - 0
+     - 243,540
+     - tile_signoff.rst

@@ -157,3 +157,11 @@ tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
 	  CHECK_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
 	  $(TILE_OPENROAD) $(ROOT)/scripts/check_flow.tcl
 	CHECK_DB=$< $(TILE_CHECK)
+
+# Small picture of the routed tile for runs/, shrunk from the flow's own render
+.PHONY: tile-picture
+tile-picture: $(ROOT)/runs/iso_tile_routed.png
+
+$(ROOT)/runs/iso_tile_routed.png: $(TILE_RESULTS)/6_final.gds
+	convert $(TILE_WORK)/reports/ihp-sg13g2/iso_tile/base/final_all.webp.png \
+	  -resize 700x -colors 48 -strip $@
