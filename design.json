@@ -17,6 +17,7 @@
     "rtl/bank.sv",
     "rtl/tower_framer.sv",
     "rtl/bank_sequencer.sv",
+    "rtl/merge_order_pkg.sv",
     "rtl/list_merge.sv",
     "rtl/candidate_merge.sv",
     "rtl/iso_engine.sv"
