@@ -1,51 +1,46 @@
-// Merge of two ranked four-entry lists into one ranked list of eight (odd-even merge)
+// Merge of two ranked four-entry lists into one ranked list of eight
 module list_merge (
   input  logic [95:0]  list_a,
   input  logic [95:0]  list_b,
   output logic [191:0] merged
 );
 
-  import merge_order_pkg::*;
-
-  // The first layer compares list_a with list_b only. list_a comes from the lower phi strip, so it
-  // wins every ET tie and the comparison needs the ET alone.
-  function automatic logic [191:0] exchange_strips(input logic [191:0] list, input int upper, input int lower);
-    logic [23:0] first;
-    logic [23:0] second;
-    first           = list[24*upper +: 24];
-    second          = list[24*lower +: 24];
-    exchange_strips = list;
-    if (second[23:12] > first[23:12]) begin
-      exchange_strips[24*upper +: 24] = second;
-      exchange_strips[24*lower +: 24] = first;
-    end
-  endfunction
-
-  logic [191:0] level_1;
-  logic [191:0] level_2;
-  logic [191:0] level_3;
+  // Each entry's place in the merged list is its rank in its own list plus the number of entries
+  // of the other list that rank before it. list_a comes from the lower phi strip, so it wins every
+  // ET tie and the ET alone decides. All sixteen comparisons run side by side, which keeps this
+  // stage to one compare, one count and one select.
+  logic [23:0] entry_a [4];
+  logic [23:0] entry_b [4];
+  logic [2:0]  place_a [4];
+  logic [2:0]  place_b [4];
 
   always_comb begin
-    level_1 = {list_b, list_a};
     for (int i = 0; i < 4; i++) begin
-      level_1 = exchange_strips(level_1, i, i + 4);
+      entry_a[i] = list_a[24*i +: 24];
+      entry_b[i] = list_b[24*i +: 24];
     end
   end
 
   always_comb begin
-    level_2 = level_1;
-    for (int i = 2; i < 4; i++) begin
-      level_2 = exchange(level_2, i, i + 2);
+    for (int i = 0; i < 4; i++) begin
+      place_a[i] = 3'(i);
+      place_b[i] = 3'(i);
+      for (int j = 0; j < 4; j++) begin
+        place_a[i] = place_a[i] + 3'(entry_b[j][23:12] > entry_a[i][23:12]);
+        place_b[i] = place_b[i] + 3'(entry_a[j][23:12] >= entry_b[i][23:12]);
+      end
     end
   end
 
+  // The places form a permutation, so each rank takes the OR of the entries placed there
   always_comb begin
-    level_3 = level_2;
-    for (int i = 1; i < 7; i += 2) begin
-      level_3 = exchange(level_3, i, i + 1);
+    merged = '0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        merged[24*k +: 24] = merged[24*k +: 24] | (entry_a[i] & {24{place_a[i] == 3'(k)}});
+        merged[24*k +: 24] = merged[24*k +: 24] | (entry_b[i] & {24{place_b[i] == 3'(k)}});
+      end
     end
   end
-
-  assign merged = level_3;
 
 endmodule
