@@ -80,3 +80,33 @@ that measures them.
      - 0
      - 243,540
      - tile_signoff.rst
+   * - top-place-2
+     - iso_engine
+     - detailed placement
+     - -25.41
+     - -6,778.58
+     -
+     - not finished
+     -
+     -
+     - top_placement.rst
+   * - top-place-3
+     - iso_engine
+     - global route
+     -
+     -
+     -
+     - 272,295
+     -
+     -
+     - top_placement.rst
+   * - top-place-8
+     - iso_engine
+     - global route
+     - -8.66
+     - -6,549.12
+     -
+     - 1,378
+     -
+     - 3,309,815 (61%)
+     - top_placement.rst

@@ -38,3 +38,32 @@ reason = "the top's own scan flops are swapped and stitched in front of the tile
 
 [power]
 workload = "test=workload"
+
+# Scan and test ports. In shift they are timed against the 50 ns scan clock; in
+# func the scan ports keep a budget of their own, since scan_en is free there.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# The functional ports keep their budgets in shift too
+[[timing.port]]
+name = "tower_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]

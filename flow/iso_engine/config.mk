@@ -1,0 +1,68 @@
+# Top level: six hardened tiles, twelve SRAMs and the spine logic
+
+# Read only as the DESIGN_CONFIG of an ORFS run, not where the root Makefile
+# includes it with the other .mk files
+ifeq ($(abspath $(DESIGN_CONFIG)),$(abspath $(lastword $(MAKEFILE_LIST))))
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+export TOP_FLOW = $(PROJECT_ROOT)/flow/iso_engine
+
+# Design
+export DESIGN_NAME = iso_engine
+export DESIGN_NICKNAME = iso_engine
+
+# The tile's own RTL stays out: the tile is read from its Liberty alone
+TOP_RTL = merge_order_pkg iso_engine tower_framer bank_sequencer bank sram_64x64 candidate_merge list_merge \
+  reg_port reg_block bist_sequencer reset_sync sync_2ff clock_gate
+export VERILOG_FILES ?= $(foreach module,$(TOP_RTL),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iso_engine.sdc
+
+# Hardened tile and SRAM views, at both corners. The tile is a black box
+# from its Liberty in synthesis.
+export SRAM_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/iso_tile/views
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef $(TILE_VIEWS)/iso_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib $(TILE_VIEWS)/iso_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib $(TILE_VIEWS)/iso_tile_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds $(TILE_VIEWS)/iso_tile.gds
+
+# Synthesis keeps the module hierarchy in the cell names, so that the
+# floorplan can hold the spine's logic between the columns
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The SDC sets its period through a variable, which the flow's
+# own search for the period does not read.
+export ABC_CLOCK_PERIOD_IN_PS = 7140
+
+# The top's clock gates are instantiated in the RTL at the root and beside the
+# port registers, so none are inferred
+export SYNTH_CANONICALIZE_TCL =
+
+# Floorplan: the die is derived from the tile and SRAM outlines, the channel
+# heights and the spine width, which are set from global-route overflow
+export READ_CHANNEL_HEIGHT = 125
+export BANK_CHANNEL_HEIGHT = 85
+export SPINE_WIDTH = 350
+export CORE_MARGIN = 25
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Scan: the top's own flops are swapped before the power grid and stitched
+# after global placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/unit_buffers.tcl
+export PLACE_DENSITY = 0.60
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+endif

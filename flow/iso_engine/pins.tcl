@@ -1,0 +1,38 @@
+# Pins by side: tower bus west, candidates east, the rest south under the spine
+
+source $::env(TOP_FLOW)/geometry.tcl
+
+set block [ord::get_db_block]
+set die_side [expr {[[$block getDieArea] xMax] / $microns}]
+set core [$block getCoreArea]
+set spine_left [expr {[$core xMin] / $microns + $::column_width}]
+set spine_right [expr {[$core xMax] / $microns - $::column_width}]
+
+# The tower bus and the candidates cross the columns in the channels and over
+# the SRAM rows, so the edges beside the tiles stay free
+set excluded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "iso_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set side [expr {[$box xMin] < [$core xCenter] ? "left" : "right"}]
+  lappend excluded -exclude [format "%s:%.2f-%.2f" $side [expr {[$box yMin] / $microns}] [expr {[$box yMax] / $microns}]]
+}
+# The read channels are the busiest, so the tower bus enters beside the SRAM
+# rows, over which it runs on Metal5, and in the bank channels
+foreach inst [$block getInsts] {
+  if {![regexp {u_tile_[0-5]$} [$inst getName]] || [[$inst getBBox] xMin] != [$core xMin]} {
+    continue
+  }
+  set tile_bottom [expr {[[$inst getBBox] yMin] / $microns}]
+  lappend excluded -exclude [format "left:%.2f-%.2f" [expr {$tile_bottom - $::read_channel}] $tile_bottom]
+}
+lappend excluded -exclude top:*
+lappend excluded -exclude [format "bottom:0-%.2f" $spine_left]
+lappend excluded -exclude [format "bottom:%.2f-%.2f" $spine_right $die_side]
+set ::env(PLACE_PINS_ARGS) [concat $excluded [env_var_or_empty PLACE_PINS_ARGS]]
+
+set_io_pin_constraint -pin_names [get_ports {tower_valid tower_first tower_data[*]}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {cand_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {clk rst_n sc_clk sc_rst_n reg_* scan_* test_mode}] -region bottom:*

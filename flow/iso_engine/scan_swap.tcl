@@ -1,0 +1,4 @@
+# Scan flops for the top's own registers
+
+source $::env(COMMON_FLOW)/scan.tcl
+scan_swap_flops scan_en test_mode

@@ -1,0 +1,69 @@
+Top through placement and global route (top-place-1 to top-place-9)
+===================================================================
+
+The top was built on the tile's views, first the early abstract from the
+placed tile and later the routed tile's views, with the units and spine of
+the floorplan in the specification. The runs below are the ones that changed
+something; all are at 7.14 ns at the slow corner with 5% derates and ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Channels (read / bank), spine
+     - Die (um)
+     - Placed WNS (ns)
+     - Placed TNS (ns)
+     - Global-route overflow (total)
+   * - top-place-2
+     - 80 / 60, 350 um
+     - about 2,110 square
+     - -25.41
+     - -6,778.58
+     - not finished
+   * - top-place-3
+     - 80 / 60, 350 um
+     - about 2,110 square
+     - not recorded
+     - not recorded
+     - 272,295 (87% of the derated resources in use)
+   * - top-place-8
+     - 125 / 85, 350 um
+     - 2,381.40 square
+     - -8.66
+     - -6,549.12
+     - 1,378 (30.5% in use)
+
+Congestion. With the plan's 80 um read channel and 60 um bank channel the
+placer spread logic over the tiles' outlines and global route overflowed on
+every tile and in the read channels. The overflow was mapped by region with
+flow/iso_engine/overflow.tcl, and the channels were widened from it to 125 um
+and 85 um, which took the total overflow from 272,295 to 1,378; what remains
+lies over SRAMs 0 and 1 and in bank channel 0 and the read channel of tile 1.
+The die is 2,381.40 um square, against the specification's 2.11 mm estimate,
+so the outline is not fixed yet.
+
+Timing. Two causes dominate the remaining slack in top-place-8::
+
+    Startpoint: test_mode (input port clocked by clk)
+    Endpoint: u_bank_4/command_addr[4]$_DFF_PN0_ (recovery check)
+    -3.800 slack (VIOLATED)
+
+    Startpoint: u_merge/entry[474]$_DFF_P_
+    ... u_merge/u_merge_45 (about 30 cells of the 4+4 merge) ...
+    arrival past 13 ns against a 7.14 ns period
+
+The first is the reset path through the test-mode bypass, which the flow's
+SDC times as a clk-synchronous input while test_mode is static in each mode;
+the sign-off modes hold test_mode by case analysis, so the flow's SDC needs
+the same treatment with a stated reason. The second was an RTL long path:
+the odd-even merge of two kept lists took three compare-exchange layers in
+one cycle. The merge was rewritten to a rank merge (one compare, one count,
+one select) after this run, and the top has not been placed with it yet: the
+first global placement of the new netlist stopped with GPL-0305 (RePlAce
+diverged), which is the next thing to look at.
+
+Not reached: clock tree, routing and GDS of the top, so no sign-off figures.
+runs/iso_engine_placed.png shows the placement of top-place-9, which kept the
+channels of top-place-8.
