@@ -6,7 +6,10 @@ Before design work the plan was worked through with concrete cases: area and pin
 the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding below has a failing case, and the specification has been
 corrected as shown. The last column names the bench run, project test or sign-off check that
-covers it.
+covers it. The bench runs, the four-lane test and the floorplan check have been run and pass.
+The checks that need the top's final layout (gate-level simulation, sign-off timing and the
+clock checks of the top, and the scan flush of the top's chains) have not been run yet and stand
+in the pending list; at the tile they ran in its sign-off run (tile-route-4).
 
 Findings
 ========
@@ -68,7 +71,7 @@ Findings
      - serious
      - With ``test_mode`` high the internal resets come from the pins, and ``A_MEN`` and
        ``A_BIST_MEN`` are held low.
-     - scripts/scan_flush.sh (0s and 1s through every chain), signoff timing (shift mode, reset
+     - scripts/scan_flush.py (0s and 1s through every chain), signoff timing (shift mode, reset
        bypass)
    * - R6
      - BIST read data has no route to the register port. Bringing the 768 read-register bits to

@@ -66,7 +66,8 @@ Verilator, KLayout, Python 3 with pytest, and the IHP SG13G2 kit under `$PDK_ROO
 It runs the model's unit tests, the vector check, the tile unit test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the four-lane test, the tile's flow through
 global placement with its flow checks, the floorplan check (and its deliberate failure on a bad
-tile), and `signoff run --early` on the placed tile. Each step's log is in `build/steps/`; the
+tile), `signoff run --early` on the placed tile, and the four-state reset simulation with its
+deliberate failures. Each step's log is in `build/steps/`; the
 last line is a count of passed and failed steps. `.ci/run` installs what it needs and calls it.
 
 ## Building
@@ -94,7 +95,8 @@ Open, each with its reason in `signoff/pending`:
   and, before the rank merge, the list merge) and its remaining overflow; no clock tree, routing,
   GDS or full sign-off run yet, so the outline is not fixed and RTL freeze is not declared;
 - the checks of our own for flat timing, insertion delay through the hierarchy, idle power,
-  clock-pin slew, TopMetal2 spacing, the four-state reset simulation and the scan flush;
+  clock-pin slew and TopMetal2 spacing, and the scan flush of the top's chains (the tile's two
+  chains flush right with `make scan-flush`; the four-state reset simulation passes in CI);
 - the top's `signoff run --early` is not in CI, because the top's synthesis reads the tile's
   Liberty view, which only the tile's full flow writes; by hand on the top's netlist it gives
   SIGNOFF PARTIAL;
