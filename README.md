@@ -102,3 +102,8 @@ Open, each with its reason in `signoff/pending`:
   SIGNOFF PARTIAL;
 - at four lanes, the event after a dropped partial event comes out after 43 cycles, one over 42;
 - the top's flow stages are redone by file dates, not yet by content as the tile's are.
+
+Known weaknesses that pass their bars: four of the top's drawn mutants survive the bench (bank gate
+enable stuck open, which only costs power; the framer's slot index, which shows only at four lanes;
+a tile accepting rows after row 19, which the top never sends; engine_idle ignoring a read command
+in flight for one cycle), and three of the tile's drawn mutants survive at its level.
