@@ -110,3 +110,13 @@ that measures them.
      -
      - 3,309,815 (61%)
      - top_placement.rst
+   * - top-place-10
+     - iso_engine
+     - global route
+     - -9.13
+     - -6,883
+     - -0.52 (slow, ideal clocks)
+     - 59
+     -
+     - 64% with macros
+     - top_placement.rst

@@ -42,7 +42,7 @@ export SYNTH_CANONICALIZE_TCL =
 
 # Floorplan: the die is derived from the tile and SRAM outlines, the channel
 # heights and the spine width, which are set from global-route overflow
-export READ_CHANNEL_HEIGHT = 125
+export READ_CHANNEL_HEIGHT = 110
 export BANK_CHANNEL_HEIGHT = 85
 export SPINE_WIDTH = 350
 export CORE_MARGIN = 25

@@ -23,8 +23,9 @@ set ::column_width $::tile_width
 set ::sram_gap 2.0
 set unit_height [expr {$::tile_height + $::read_channel + 2 * $::sram_height + $::sram_gap + $::bank_channel}]
 
-# The core is square. Where the columns and the narrowest spine are wider
-# than three units are tall, the bank channels take up the difference.
+# The core is square. Where three units are taller than the columns and the
+# narrowest spine are wide, the spine takes up the difference, and the bank
+# channels where it is the other way round.
 set ::core_side [expr {max(3 * $unit_height, 2 * $::column_width + $::env(SPINE_WIDTH))}]
 
 # Unit positions: the left column holds units 0, 1, 2 from north to south and

@@ -11,7 +11,7 @@ TOP_SYNTH_INPUTS = $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*.svh) $(ROOT)/constr
   $(TOP_HOOKS)/config.mk $(ROOT)/flow/common/platform.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl macro_place.tcl \
   regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) $(ROOT)/flow/common/scan.tcl
-TOP_PLACE_INPUTS = $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/scan_stitch.tcl
+TOP_PLACE_INPUTS = $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/units.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
 	$(TOP_FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
@@ -30,7 +30,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_HOOKS)/unit_bu
 $(TOP_RESULTS)/3_groute.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/groute.tcl $(TOP_HOOKS)/overflow.tcl
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/groute.tcl RUN_LOG_NAME_STEM=3_groute
 
-$(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl
+$(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl $(TOP_HOOKS)/picture.py
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-groute top-picture

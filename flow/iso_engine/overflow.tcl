@@ -37,7 +37,7 @@ while {[gets $stream line] >= 0} {
   }
   set x [expr {($x1 + $x2) / 2 * $microns}]
   set y [expr {($y1 + $y2) / 2 * $microns}]
-  set where "edge"
+  set where elsewhere
   foreach {name box} $regions {
     lassign $box left bottom right top
     if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
@@ -51,7 +51,7 @@ close $stream
 
 set summary [open $::env(REPORTS_DIR)/3_groute_overflow.txt w]
 puts $summary [format "%-16s %12s %12s" region horizontal vertical]
-foreach name [concat [dict keys $regions] edge] {
+foreach name [concat [dict keys $regions] elsewhere] {
   set horizontal [expr {[dict exists $totals "$name,Horizontal"] ? [dict get $totals "$name,Horizontal"] : 0}]
   set vertical [expr {[dict exists $totals "$name,Vertical"] ? [dict get $totals "$name,Vertical"] : 0}]
   if {$horizontal || $vertical} {

@@ -33,6 +33,32 @@ lappend excluded -exclude [format "bottom:0-%.2f" $spine_left]
 lappend excluded -exclude [format "bottom:%.2f-%.2f" $spine_right $die_side]
 set ::env(PLACE_PINS_ARGS) [concat $excluded [env_var_or_empty PLACE_PINS_ARGS]]
 
-set_io_pin_constraint -pin_names [get_ports {tower_valid tower_first tower_data[*]}] -region left:*
+# The tower bus is shared out evenly between the three units of the west
+# column, between the bottom of each bank channel and the top of its lo SRAM.
+# Left to itself the pin placer crowds it beside the middle unit.
+set west_tiles {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_tile_[0-5]$} [$inst getName]] && [[$inst getBBox] xMin] == [$core xMin]} {
+    lappend west_tiles [list [expr {[[$inst getBBox] yMin] / $microns}] [expr {[[$inst getBBox] yMax] / $microns}]]
+  }
+}
+set spans {}
+set bottom [expr {[$core yMin] / $microns}]
+foreach tile [lsort -real -index 0 $west_tiles] {
+  lassign $tile tile_bottom tile_top
+  lappend spans [list $bottom [expr {$tile_bottom - $::read_channel}]]
+  set bottom $tile_top
+}
+set tower [list tower_valid tower_first]
+for {set bit 0} {$bit < 288} {incr bit} {
+  lappend tower "tower_data\[$bit\]"
+}
+set share [expr {int(ceil([llength $tower] / 3.0))}]
+foreach span $spans {
+  lassign $span low high
+  set_io_pin_constraint -pin_names [get_ports [lrange $tower 0 [expr {$share - 1}]]] \
+    -region [format "left:%.2f-%.2f" $low $high]
+  set tower [lrange $tower $share end]
+}
 set_io_pin_constraint -pin_names [get_ports {cand_*}] -region right:*
 set_io_pin_constraint -pin_names [get_ports {clk rst_n sc_clk sc_rst_n reg_* scan_* test_mode}] -region bottom:*

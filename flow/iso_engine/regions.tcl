@@ -4,11 +4,11 @@
 source $::env(TOP_FLOW)/units.tcl
 set block [ord::get_db_block]
 
-# Cells by region: each bank's read register stands beside the DOUT pins of
-# its macro, which leaves it about 1 ns of the read path, the lo half in the
-# read channel and the hi half in the bank channel. Every cell but the
-# banks' is held in the spine, or the merge spreads into the channels after
-# the tiles' pins.
+# Cells by region: each bank's read register stands in a band of four rows
+# along the DOUT pins of its macro, which leaves it about 1 ns of the read
+# path, the lo half in the read channel and the hi half in the bank channel.
+# Every cell but the banks' is held in the spine, or the merge spreads into
+# the channels after the tiles' pins.
 set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -24,12 +24,12 @@ foreach inst [$block getInsts] {
 
 set core [$block getCoreArea]
 set boxes [list spine [list $::spine_left [$core yMin] $::spine_right [$core yMax]]]
+set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 dict for {unit parts} $::units {
-  set tile [dict get $parts tile]
   set lo [dict get $parts lo]
   set hi [dict get $parts hi]
-  lappend boxes read_lo_$unit [list [$lo xMin] [$lo yMax] [$lo xMax] [$tile yMin]]
-  lappend boxes read_hi_$unit [list [$hi xMin] [dict get $parts bank_bottom] [$hi xMax] [$hi yMin]]
+  lappend boxes read_lo_$unit [list [$lo xMin] [$lo yMax] [$lo xMax] [expr {[$lo yMax] + 2000 + $band}]]
+  lappend boxes read_hi_$unit [list [$hi xMin] [expr {[$hi yMin] - 2000 - $band}] [$hi xMax] [$hi yMin]]
 }
 
 foreach {name box} $boxes {

@@ -28,9 +28,9 @@ nanoseconds, so it has no clock tree, routing, GDS or sign-off run yet (see Stat
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | tile-route-4 |
 | Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.29 ns with the sign-off's clk driver | tile-route-4 |
 | Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.055% | tile-route-4 |
-| Top outline | square | 2,381.40 um square, not fixed | top-place-8 |
-| Top setup slack, placed, slow corner | within 5% of 7.14 ns (-0.36 ns) | -8.66 ns | top-place-8 |
-| Top global-route overflow | none | 1,378 | top-place-8 |
+| Top outline | square | 2,336.04 um square, not fixed | top-place-10 |
+| Top setup slack, placed, slow corner | within 5% of 7.14 ns (-0.36 ns) | -8.35 ns (-9.13 ns at global route) | top-place-10 |
+| Top global-route overflow | none | 59 | top-place-10 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | not measured (no top clock tree) | |
 | Idle power | at most 15% of full load | not measured | |
 | Top static IR drop | at most 1.0% | not measured | |
@@ -91,8 +91,8 @@ coverage and mutants at both levels (top: 28 of 30 and 18 of 20 control mutants 
 constraints by mode, and the tile from RTL to a signed-off GDS.
 
 Open, each with its reason in `signoff/pending`:
-- the top level: its placed timing (-8.66 ns, from the reset path through the test-mode bypass
-  and, before the rank merge, the list merge) and its remaining overflow; no clock tree, routing,
+- the top level: its placed timing (-9.13 ns at global route, from the later merge stages, the
+  tower_valid input into the sequencer and the test-mode reset tree) and its remaining overflow; no clock tree, routing,
   GDS or full sign-off run yet, so the outline is not fixed and RTL freeze is not declared;
 - the checks of our own for flat timing, insertion delay through the hierarchy, idle power,
   clock-pin slew and TopMetal2 spacing, and the scan flush of the top's chains (the tile's two
