@@ -65,5 +65,18 @@ first global placement of the new netlist stopped with GPL-0305 (RePlAce
 diverged), which is the next thing to look at.
 
 Not reached: clock tree, routing and GDS of the top, so no sign-off figures.
-runs/iso_engine_placed.png shows the placement of top-place-9, which kept the
-channels of top-place-8.
+
+Later run (top-place-10). With the rank merge in the RTL, port and column
+buffers at the spine edge, each bank's read register held beside its
+macro's data pins, a 110 um read channel and the tower pins split evenly
+over the three west units, the die is 2,336.04 um square (spine 541.9 um)
+and global route leaves a total overflow of 59 (Metal2 4, Metal3 18,
+Metal4 2, Metal5 35). Timing is still far off: WNS -8.35 ns at placement
+and -9.13 ns at global route, TNS -6,883 ns. The worst paths are now in
+candidate_merge's later stages (best of two plus one exchange layer, 19
+logic levels; the output selection by index and the final exchange layers,
+17 to 19 levels), each of which needs a register split, then the
+tower_valid input into the sequencer (-2.6 to -3.6 ns). The plan's
+one-cycle paths are met: row register to SRAM data in +0.75 ns, SRAM data
+out to read register +0.90 ns, read register to tile input +1.37 ns.
+runs/iso_engine_placed.png shows this placement.
