@@ -30,7 +30,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The clock ports get their driving cell in the sign-off modes only, because
+# the timing views of the top would otherwise count it into every arc.
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
@@ -75,6 +77,15 @@ set_input_delay {*}$clk_arrival -max 2.0 $test_inputs
 set_input_delay {*}$clk_arrival -min 0.0 $test_inputs
 set_input_delay {*}$sc_clk_arrival -max 2.0 -add_delay $test_inputs
 set_input_delay {*}$sc_clk_arrival -min 0.0 -add_delay $test_inputs
+
+# Static test controls in the flow
+# test_mode is a strap and scan_en changes only in shift, where the clocks run at 50 ns. Sign-off
+# holds both by case analysis in each mode and times the shift paths at their own period, so the
+# flow times no path from test_mode and only the hold of paths from scan_en.
+if {$constraint_mode eq "flow"} {
+  set_false_path -from [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Resets
 set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]

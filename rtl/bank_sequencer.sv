@@ -11,13 +11,15 @@ module bank_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        write_strobe,
-  input  logic        write_gate,
+  input  logic        tower_valid,
+  input  logic        tower_first,
+  input  logic [2:0]  case_write_strobe,
+  input  logic [2:0]  case_write_gate,
+  input  logic [2:0]  case_event_start,
+  input  logic [2:0]  case_event_drop,
   input  logic [1:0]  write_slot,
   input  logic [4:0]  rows_written,
   input  logic [1:0]  next_slot,
-  input  logic        event_start,
-  input  logic        event_drop,
   input  logic [41:0] slot_settings,
   output logic [2:0]  slot_busy,
   output logic        fetch_request,
@@ -41,22 +43,25 @@ module bank_sequencer #(
   localparam logic [4:0] MERGE_HOLD = 5'(LIST_DELAY + 14);
   localparam logic [4:0] LAST_ROW = 5'd19;
 
-  logic [2:0] busy_next;
-  logic [1:0] write_slot_next;
-  logic [4:0] rows_written_next;
-  logic       grant;
   logic       skip;
+  logic       last_row;
+  logic [1:0] slot_after;
+  logic [1:0] kind;
+  logic [24:0] kind_next [3];
+
+  logic [2:0] busy_next;
+  logic       grant;
+  logic [1:0] read_slot_next;
+  logic [4:0] read_row_next;
+  logic [5:0] fetch_address_next;
+  logic [2:0] give_wait_next;
+  logic       fetch_request_next;
+  logic       bank_gate_next;
 
   logic [1:0] read_slot;
   logic [4:0] read_row;
-  logic [1:0] read_slot_next;
-  logic [4:0] read_row_next;
-  logic [5:0] read_base_next;
-  logic       row_ready_next;
-  logic       fetch_request_next;
 
   logic [2:0] give_wait;
-  logic [2:0] give_wait_next;
   logic [1:0] row_gap;
 
   logic       read_command;
@@ -78,65 +83,85 @@ module bank_sequencer #(
   logic [4:0] merge_hold;
   logic [4:0] merge_hold_next;
 
-  // Slot states
+  // Slot states, read pointer and pacing
   // A slot is busy from its first beat until its row 19 fetch is issued or its event is dropped.
   // Only the newest event can still be open, so every older busy slot holds a complete event.
-  assign grant = fetch_request && !write_strobe;
-  assign skip  = !slot_busy[read_slot] && (read_slot != next_slot);
+  // The next state is worked out for each kind of cycle (0 no beat, 1 a beat within an event,
+  // 2 a first beat) from the framer's strobes for that kind, and the late tower_valid and
+  // tower_first then select one, so the bus reaches these registers through a single mux.
+  assign skip       = !slot_busy[read_slot] && (read_slot != next_slot);
+  assign last_row   = read_row == LAST_ROW;
+  assign slot_after = (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
 
-  always_comb begin
-    busy_next = slot_busy;
-    if (event_drop) begin
-      busy_next[write_slot] = 1'b0;
+  for (genvar beat = 0; beat < 3; beat++) begin : per_kind
+    logic [2:0] busy_next;
+    logic [1:0] write_slot_next;
+    logic [4:0] rows_written_next;
+    logic       grant;
+    logic       wrap;
+    logic [1:0] read_slot_next;
+    logic [4:0] read_row_next;
+    logic [5:0] read_base_next;
+    logic       row_ready_next;
+    logic [2:0] give_wait_next;
+    logic       fetch_request_next;
+
+    assign grant = fetch_request && !case_write_strobe[beat];
+    assign wrap  = skip || (grant && last_row);
+
+    always_comb begin
+      busy_next = slot_busy;
+      if (case_event_drop[beat]) begin
+        busy_next[write_slot] = 1'b0;
+      end
+      if (grant && !skip && last_row) begin
+        busy_next[read_slot] = 1'b0;
+      end
+      if (case_event_start[beat]) begin
+        busy_next[next_slot] = 1'b1;
+      end
     end
-    if (grant && !skip && read_row == LAST_ROW) begin
-      busy_next[read_slot] = 1'b0;
+
+    assign write_slot_next   = case_event_start[beat] ? next_slot : write_slot;
+    assign rows_written_next = case_event_start[beat] ? 5'd0 : rows_written + 5'(case_write_strobe[beat]);
+
+    assign read_slot_next = wrap ? slot_after : read_slot;
+    assign read_row_next  = wrap ? 5'd0 : grant ? read_row + 5'd1 : read_row;
+
+    always_comb begin
+      case (read_slot_next)
+        2'd1:    read_base_next = 6'd20;
+        2'd2:    read_base_next = 6'd40;
+        default: read_base_next = 6'd0;
+      endcase
     end
-    if (event_start) begin
-      busy_next[next_slot] = 1'b1;
+
+    // A row can be fetched once its write has been loaded into the command register
+    assign row_ready_next = busy_next[read_slot_next] &&
+                            ((read_slot_next != write_slot_next) || (read_row_next < rows_written_next));
+
+    // give_wait counts down to the cycle in which the newest fetched row goes to the tiles. A new
+    // fetch lands in the read register three cycles after its request, so it may be requested
+    // when that row leaves within two cycles.
+    always_comb begin
+      if (grant) begin
+        give_wait_next = (give_wait + 3'(ROW_PERIOD) > 3'd3) ? give_wait + 3'(ROW_PERIOD) - 3'd1 : 3'd2;
+      end else begin
+        give_wait_next = (give_wait == 3'd0) ? 3'd0 : give_wait - 3'd1;
+      end
     end
+
+    assign fetch_request_next = row_ready_next && (give_wait_next <= 3'd2);
+
+    assign kind_next[beat] = {busy_next, grant, read_slot_next, read_row_next,
+                              read_base_next + {1'b0, read_row_next}, give_wait_next, fetch_request_next,
+                              case_write_gate[beat] || fetch_request_next || grant};
   end
 
-  assign write_slot_next   = event_start ? next_slot : write_slot;
-  assign rows_written_next = event_start ? 5'd0 : rows_written + 5'(write_strobe);
+  assign kind = !tower_valid ? 2'd0 : tower_first ? 2'd2 : 2'd1;
 
-  // Read pointer
-  always_comb begin
-    read_slot_next = read_slot;
-    read_row_next  = read_row;
-    if (skip || (grant && read_row == LAST_ROW)) begin
-      read_slot_next = (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
-      read_row_next  = 5'd0;
-    end else if (grant) begin
-      read_row_next = read_row + 5'd1;
-    end
-  end
-
-  always_comb begin
-    case (read_slot_next)
-      2'd1:    read_base_next = 6'd20;
-      2'd2:    read_base_next = 6'd40;
-      default: read_base_next = 6'd0;
-    endcase
-  end
-
-  // A row can be fetched once its write has been loaded into the command register
-  assign row_ready_next = busy_next[read_slot_next] &&
-                          ((read_slot_next != write_slot_next) || (read_row_next < rows_written_next));
-
-  // Pacing
-  // give_wait counts down to the cycle in which the newest fetched row goes to the tiles. A new
-  // fetch lands in the read register three cycles after its request, so it may be requested
-  // when that row leaves within two cycles.
-  always_comb begin
-    if (grant) begin
-      give_wait_next = (give_wait + 3'(ROW_PERIOD) > 3'd3) ? give_wait + 3'(ROW_PERIOD) - 3'd1 : 3'd2;
-    end else begin
-      give_wait_next = (give_wait == 3'd0) ? 3'd0 : give_wait - 3'd1;
-    end
-  end
-
-  assign fetch_request_next = row_ready_next && (give_wait_next <= 3'd2);
+  assign {busy_next, grant, read_slot_next, read_row_next, fetch_address_next, give_wait_next,
+          fetch_request_next, bank_gate_next} = kind_next[kind];
 
   // Read register occupancy and the row handed to the tiles
   assign row_present_next  = (row_present && !row_valid) || read_capture;
@@ -180,7 +205,7 @@ module bank_sequencer #(
       read_slot     <= read_slot_next;
       read_row      <= read_row_next;
       fetch_request <= fetch_request_next;
-      fetch_address <= read_base_next + {1'b0, read_row_next};
+      fetch_address <= fetch_address_next;
       give_wait     <= give_wait_next;
 
       read_command <= grant;
@@ -204,7 +229,7 @@ module bank_sequencer #(
       merge_hold <= merge_hold_next;
 
       // Bank clock for the command load, macro and read-register edges of every access
-      bank_gate_enable  <= write_gate || fetch_request_next || grant || read_command;
+      bank_gate_enable  <= bank_gate_next || read_command;
       tile_gate_enable  <= read_command || row_present_next || (tile_hold_next != 4'd0);
       merge_gate_enable <= merge_hold_next != 5'd0;
     end

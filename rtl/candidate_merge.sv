@@ -1,10 +1,11 @@
 // Merge of the six kept lists into the event's eight candidates and their output
 //
 // The six lists are captured at best_valid with the strip offset added to every non-empty phi.
-// Tiles 0+1, 2+3 and 4+5 are merged into three ranked lists of eight, the best eight of the first
-// two are then sorted over two stages, and the output merges that list with the third one entry
+// Tiles 0+1, 2+3 and 4+5 are merged into three ranked lists of eight. The next stage compares
+// every entry's ET with every entry of the other two lists, and the one after reads each entry's
+// final place from those comparisons and selects the best eight, which the output then sends one
 // per cycle, rank 0 first. The stage registers sit behind leaf gates and hold their values until
-// the next event, so the third list is read straight from its stage.
+// the next event, so each stage can read the lists of the stages before it.
 module candidate_merge (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,8 +36,6 @@ module candidate_merge (
   logic [3:0]   stage_valid;
   logic         capture_clk;
   logic         pair_clk;
-  logic         top_clk;
-  logic         sorted_clk;
   logic [575:0] entry_next;
   logic [575:0] entry;
   logic [191:0] pair_01_next;
@@ -45,18 +44,20 @@ module candidate_merge (
   logic [191:0] pair_01;
   logic [191:0] pair_23;
   logic [191:0] pair_45;
-  logic [191:0] top_next;
-  logic [191:0] sorted_half;
-  logic [191:0] sorted_next;
-  logic [191:0] sorted;
+  logic [63:0]  behind_01_23_next;
+  logic [63:0]  behind_01_45_next;
+  logic [63:0]  behind_23_45_next;
+  logic [63:0]  behind_01_23;
+  logic [63:0]  behind_01_45;
+  logic [63:0]  behind_23_45;
+  logic         compare_clk;
+  logic         final_clk;
+  logic [191:0] final_next;
+  logic [191:0] final_list;
 
   logic         emit_active;
   logic         emit;
-  logic [2:0]   index_sorted;
-  logic [2:0]   index_third;
-  logic [23:0]  head_sorted;
-  logic [23:0]  head_third;
-  logic         take_sorted;
+  logic [2:0]   emit_rank;
   logic [23:0]  emit_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,79 +121,98 @@ module candidate_merge (
     pair_45 <= pair_45_next;
   end
 
-  // Best eight of the first two lists, as a bitonic sequence, then its first sorting layer.
-  // Where the two entries come from different strips, the lower strip wins an ET tie, so the
-  // ET alone decides (here and at the output).
-  always_comb begin : best_of_two
-    logic [23:0] first;
-    logic [23:0] second;
+  // ET comparisons between the three lists
+  // behind_X_Y[8*i + j] is set where entry i of list X has a lower ET than entry j of list Y. A
+  // lower strip wins an ET tie, so its clear bits are the entries of X that rank before Y's entry j.
+  always_comb begin
     for (int i = 0; i < 8; i++) begin
-      first  = pair_01[24*i +: 24];
-      second = pair_23[24*(7 - i) +: 24];
-      top_next[24*i +: 24] = (second[23:12] > first[23:12]) ? second : first;
-    end
-    for (int i = 0; i < 4; i++) begin
-      top_next = exchange(top_next, i, i + 4);
+      for (int j = 0; j < 8; j++) begin
+        behind_01_23_next[8*i + j] = pair_23[24*j + 12 +: 12] > pair_01[24*i + 12 +: 12];
+        behind_01_45_next[8*i + j] = pair_45[24*j + 12 +: 12] > pair_01[24*i + 12 +: 12];
+        behind_23_45_next[8*i + j] = pair_45[24*j + 12 +: 12] > pair_23[24*i + 12 +: 12];
+      end
     end
   end
 
-  clock_gate u_gate_top (
+  clock_gate u_gate_compare (
     .clk         (clk),
     .enable      (stage_valid[1]),
     .test_enable (scan_en),
-    .gated_clk   (top_clk)
+    .gated_clk   (compare_clk)
   );
 
-  always_ff @(posedge top_clk) begin
-    sorted_half <= top_next;
+  always_ff @(posedge compare_clk) begin
+    behind_01_23 <= behind_01_23_next;
+    behind_01_45 <= behind_01_45_next;
+    behind_23_45 <= behind_23_45_next;
   end
 
-  // Last two sorting layers
-  always_comb begin
-    sorted_next = sorted_half;
-    for (int i = 0; i < 8; i++) begin
-      if (i % 4 < 2) begin
-        sorted_next = exchange(sorted_next, i, i + 2);
+  // Best eight of the three lists
+  // An entry's place is its rank in its own list plus the entries of the other two lists ahead of
+  // it. Both counts are thermometer codes, so a place equals k where the two counts split k - i.
+  always_comb begin : best_eight
+    logic [7:0] ahead_first;
+    logic [7:0] ahead_second;
+    logic       placed;
+    final_next = '0;
+    for (int list = 0; list < 3; list++) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 8; j++) begin
+          case (list)
+            0: begin
+              ahead_first[j]  = behind_01_23[8*i + j];
+              ahead_second[j] = behind_01_45[8*i + j];
+            end
+            1: begin
+              ahead_first[j]  = !behind_01_23[8*j + i];
+              ahead_second[j] = behind_23_45[8*i + j];
+            end
+            default: begin
+              ahead_first[j]  = !behind_01_45[8*j + i];
+              ahead_second[j] = !behind_23_45[8*j + i];
+            end
+          endcase
+        end
+        for (int k = i; k < 8; k++) begin
+          placed = 1'b0;
+          for (int first = 0; first <= k - i; first++) begin
+            placed = placed || (count_equals(ahead_first, 8, first) &&
+                                count_equals(ahead_second, 8, k - i - first));
+          end
+          case (list)
+            0:       final_next[24*k +: 24] = final_next[24*k +: 24] | (pair_01[24*i +: 24] & {24{placed}});
+            1:       final_next[24*k +: 24] = final_next[24*k +: 24] | (pair_23[24*i +: 24] & {24{placed}});
+            default: final_next[24*k +: 24] = final_next[24*k +: 24] | (pair_45[24*i +: 24] & {24{placed}});
+          endcase
+        end
       end
     end
-    for (int i = 0; i < 8; i += 2) begin
-      sorted_next = exchange(sorted_next, i, i + 1);
-    end
   end
 
-  clock_gate u_gate_sorted (
+  clock_gate u_gate_final (
     .clk         (clk),
     .enable      (stage_valid[2]),
     .test_enable (scan_en),
-    .gated_clk   (sorted_clk)
+    .gated_clk   (final_clk)
   );
 
-  always_ff @(posedge sorted_clk) begin
-    sorted <= sorted_next;
+  always_ff @(posedge final_clk) begin
+    final_list <= final_next;
   end
 
-  // Output, one rank per cycle from the two remaining lists
-  assign emit        = stage_valid[3] || emit_active;
-  assign head_sorted = sorted[24*index_sorted +: 24];
-  assign head_third  = pair_45[24*index_third +: 24];
-  assign take_sorted = head_third[23:12] <= head_sorted[23:12];
-  assign emit_entry  = take_sorted ? head_sorted : head_third;
+  // Output, one rank per cycle
+  assign emit       = stage_valid[3] || emit_active;
+  assign emit_entry = final_list[24*emit_rank +: 24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_active  <= 1'b0;
-      index_sorted <= 3'd0;
-      index_third  <= 3'd0;
+      emit_active <= 1'b0;
+      emit_rank   <= 3'd0;
     end else if (!emit) begin
-      index_sorted <= 3'd0;
-      index_third  <= 3'd0;
+      emit_rank <= 3'd0;
     end else begin
-      emit_active <= (index_sorted + index_third) != 3'd7;
-      if (take_sorted) begin
-        index_sorted <= index_sorted + 3'd1;
-      end else begin
-        index_third <= index_third + 3'd1;
-      end
+      emit_active <= emit_rank != 3'd7;
+      emit_rank   <= emit_rank + 3'd1;
     end
   end
 

@@ -71,13 +71,14 @@ module iso_engine #(
 
   logic [575:0] row;
   logic         write_strobe;
-  logic         write_gate;
+  logic [2:0]   case_write_strobe;
+  logic [2:0]   case_write_gate;
+  logic [2:0]   case_event_start;
+  logic [2:0]   case_event_drop;
   logic [5:0]   write_address;
   logic [1:0]   write_slot;
   logic [4:0]   rows_written;
   logic [1:0]   next_slot;
-  logic         event_start;
-  logic         event_drop;
   logic [41:0]  slot_settings;
   logic [2:0]   slot_busy;
 
@@ -185,14 +186,15 @@ module iso_engine #(
     .ratio               (ratio),
     .slot_busy           (slot_busy),
     .row                 (row),
+    .case_write_strobe   (case_write_strobe),
+    .case_write_gate     (case_write_gate),
+    .case_event_start    (case_event_start),
+    .case_event_drop     (case_event_drop),
     .write_strobe        (write_strobe),
-    .write_gate          (write_gate),
     .write_address       (write_address),
     .write_slot          (write_slot),
     .rows_written        (rows_written),
     .next_slot           (next_slot),
-    .event_start         (event_start),
-    .event_drop          (event_drop),
     .slot_settings       (slot_settings),
     .count_beat_dropped  (count_beat_dropped),
     .count_event_dropped (count_event_dropped),
@@ -205,13 +207,15 @@ module iso_engine #(
   ) u_sequencer (
     .clk               (clk),
     .rst_n             (reset_n),
-    .write_strobe      (write_strobe),
-    .write_gate        (write_gate),
+    .tower_valid       (tower_valid),
+    .tower_first       (tower_first),
+    .case_write_strobe (case_write_strobe),
+    .case_write_gate   (case_write_gate),
+    .case_event_start  (case_event_start),
+    .case_event_drop   (case_event_drop),
     .write_slot        (write_slot),
     .rows_written      (rows_written),
     .next_slot         (next_slot),
-    .event_start       (event_start),
-    .event_drop        (event_drop),
     .slot_settings     (slot_settings),
     .slot_busy         (slot_busy),
     .fetch_request     (fetch_request),

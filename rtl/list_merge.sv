@@ -5,14 +5,16 @@ module list_merge (
   output logic [191:0] merged
 );
 
+  import merge_order_pkg::*;
+
   // Each entry's place in the merged list is its rank in its own list plus the number of entries
   // of the other list that rank before it. list_a comes from the lower phi strip, so it wins every
-  // ET tie and the ET alone decides. All sixteen comparisons run side by side, which keeps this
-  // stage to one compare, one count and one select.
+  // ET tie and the ET alone decides. All sixteen comparisons run side by side, and each count is
+  // read from its thermometer code, which keeps this stage to one compare and one select.
   logic [23:0] entry_a [4];
   logic [23:0] entry_b [4];
-  logic [2:0]  place_a [4];
-  logic [2:0]  place_b [4];
+  logic [7:0]  ahead_of_a [4];
+  logic [7:0]  ahead_of_b [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -23,11 +25,11 @@ module list_merge (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      place_a[i] = 3'(i);
-      place_b[i] = 3'(i);
+      ahead_of_a[i] = '0;
+      ahead_of_b[i] = '0;
       for (int j = 0; j < 4; j++) begin
-        place_a[i] = place_a[i] + 3'(entry_b[j][23:12] > entry_a[i][23:12]);
-        place_b[i] = place_b[i] + 3'(entry_a[j][23:12] >= entry_b[i][23:12]);
+        ahead_of_a[i][j] = entry_b[j][23:12] > entry_a[i][23:12];
+        ahead_of_b[i][j] = entry_a[j][23:12] >= entry_b[i][23:12];
       end
     end
   end
@@ -37,8 +39,8 @@ module list_merge (
     merged = '0;
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 4; i++) begin
-        merged[24*k +: 24] = merged[24*k +: 24] | (entry_a[i] & {24{place_a[i] == 3'(k)}});
-        merged[24*k +: 24] = merged[24*k +: 24] | (entry_b[i] & {24{place_b[i] == 3'(k)}});
+        merged[24*k +: 24] = merged[24*k +: 24] | (entry_a[i] & {24{count_equals(ahead_of_a[i], 4, k - i)}});
+        merged[24*k +: 24] = merged[24*k +: 24] | (entry_b[i] & {24{count_equals(ahead_of_b[i], 4, k - i)}});
       end
     end
   end

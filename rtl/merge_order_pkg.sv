@@ -1,22 +1,18 @@
-// Candidate order shared by the merge stages
-// Entry {et[11:0], iso, eta[3:0], phi[6:0]}. Higher ET ranks first, then lower phi, then lower eta.
+// Rank counting shared by the merge stages
 package merge_order_pkg;
 
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic ranks_before(input logic [23:0] a, input logic [23:0] b);
-    return {a[23:12], ~a[6:0], ~a[10:7]} > {b[23:12], ~b[6:0], ~b[10:7]};
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
-  function automatic logic [191:0] exchange(input logic [191:0] list, input int upper, input int lower);
-    logic [23:0] first;
-    logic [23:0] second;
-    first    = list[24*upper +: 24];
-    second   = list[24*lower +: 24];
-    exchange = list;
-    if (ranks_before(second, first)) begin
-      exchange[24*upper +: 24] = second;
-      exchange[24*lower +: 24] = first;
+  // A comparison row against a ranked list is a prefix of ones (a thermometer code), since every
+  // entry that ranks before an ahead entry is ahead too. Its count equals value exactly where the
+  // code steps from one to zero at that place, which needs no adder.
+  function automatic logic count_equals(input logic [7:0] ahead, input int length, input int value);
+    if (value < 0 || value > length) begin
+      count_equals = 1'b0;
+    end else if (value == 0) begin
+      count_equals = !ahead[0];
+    end else if (value == length) begin
+      count_equals = ahead[length - 1];
+    end else begin
+      count_equals = ahead[value - 1] && !ahead[value];
     end
   endfunction
 

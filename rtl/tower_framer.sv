@@ -17,14 +17,15 @@ module tower_framer (
   input  logic [5:0]   ratio,
   input  logic [2:0]   slot_busy,
   output logic [575:0] row,
+  output logic [2:0]   case_write_strobe,
+  output logic [2:0]   case_write_gate,
+  output logic [2:0]   case_event_start,
+  output logic [2:0]   case_event_drop,
   output logic         write_strobe,
-  output logic         write_gate,
   output logic [5:0]   write_address,
   output logic [1:0]   write_slot,
   output logic [4:0]   rows_written,
   output logic [1:0]   next_slot,
-  output logic         event_start,
-  output logic         event_drop,
   output logic [41:0]  slot_settings,
   output logic         count_beat_dropped,
   output logic         count_event_dropped,
@@ -34,6 +35,9 @@ module tower_framer (
   localparam logic [5:0] LAST_BEAT = 6'd39;
 
   logic       event_open;
+  logic       event_start;
+  logic       event_drop;
+  logic       write_gate;
   logic [5:0] beat_count;
   logic       row_half;
   logic       first_beat;
@@ -49,19 +53,33 @@ module tower_framer (
   logic [1:0] slot_after;
 
   // Beat classification
+  // tower_valid and tower_first come late in the cycle, so every strobe is first worked out from
+  // the registers for each kind of cycle (0 no beat, 1 a beat within an event, 2 a first beat)
+  // and the beat then selects one. The sequencer does the same with its next state.
+  assign case_event_start = {!bist_request && !slot_busy[next_slot], 1'b0, 1'b0};
+  assign case_event_drop  = {event_open, {2{event_open && bist_request}}};
+  assign case_write_strobe = {1'b0, !bist_request && event_open && beat_count[0], 1'b0};
+
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      case_write_gate[kind] = (row_half && !case_event_drop[kind]) || case_event_start[kind];
+    end
+    case_write_gate[1] = case_write_gate[1] || (!bist_request && event_open && !beat_count[0]);
+  end
+
   assign first_beat   = tower_valid && tower_first && !bist_request;
   assign next_beat    = tower_valid && !tower_first && !bist_request && event_open;
-  assign event_start  = first_beat && !slot_busy[next_slot];
+  assign event_start  = tower_valid && tower_first && case_event_start[2];
   assign overrun      = first_beat && slot_busy[next_slot];
-  assign event_drop   = event_open && (bist_request || (tower_valid && tower_first));
+  assign event_drop   = (tower_valid && tower_first) ? case_event_drop[2] : case_event_drop[0];
   assign beat_dropped = (tower_valid && bist_request) || overrun ||
                         (tower_valid && !tower_first && !event_open);
 
   assign lower_strobe = event_start || (next_beat && !beat_count[0]);
-  assign write_strobe = next_beat && beat_count[0];
+  assign write_strobe = tower_valid && !tower_first && case_write_strobe[1];
 
   // The bank gates stay open from a lower half until its row has been written, across any gap
-  assign write_gate = lower_strobe || (row_half && !event_drop);
+  assign write_gate = !tower_valid ? case_write_gate[0] : tower_first ? case_write_gate[2] : case_write_gate[1];
 
   // Assembled-row register
   clock_gate u_gate_lower (

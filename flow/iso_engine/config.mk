@@ -24,6 +24,7 @@ TILE_VIEWS ?= $(PROJECT_ROOT)/build/iso_tile/views
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef $(TILE_VIEWS)/iso_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib $(TILE_VIEWS)/iso_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib $(TILE_VIEWS)/iso_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib $(TILE_VIEWS)/iso_tile_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds $(TILE_VIEWS)/iso_tile.gds
 
@@ -65,4 +66,6 @@ export PLACE_DENSITY = 0.60
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+include $(TOP_FLOW)/backend.mk
 endif

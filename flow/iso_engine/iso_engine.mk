@@ -1,42 +1,144 @@
 # Top level flow targets, run in build/iso_engine
-TOP_WORK = $(BUILD)/iso_engine
+TOP_WORK ?= $(BUILD)/iso_engine
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/base
-TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/iso_engine/config.mk WORK_HOME=$(TOP_WORK)
+TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_HOOKS = $(ROOT)/flow/iso_engine
+TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDIR=/tmp \
+  $${PDK_ROOT:+PDK_ROOT="$$PDK_ROOT"} $${PYTHON_EXE:+PYTHON_EXE="$$PYTHON_EXE"} \
+  MAKEFLAGS="$$MAKEFLAGS" FLOW_HOME=$(FLOW_HOME) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_HOOKS)/config.mk WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TILE_VIEWS)
 
-# Stage inputs. Each stage starts from the database that the one before it
-# saved, and is redone when one of its own inputs is newer.
-TOP_SYNTH_INPUTS = $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*.svh) $(ROOT)/constraints/iso_engine.sdc \
-  $(TOP_HOOKS)/config.mk $(ROOT)/flow/common/platform.mk
+# Stage inputs (see stamps.mk)
+# The top is built on the tile's views, so a new tile restarts it.
+TOP_TILE_VIEWS = $(addprefix $(TILE_VIEWS)/, iso_tile.lef iso_tile.gds iso_tile_slow.lib iso_tile_typ.lib iso_tile_fast.lib)
+TOP_SYNTH_INPUTS = $(ROOT)/constraints/iso_engine.sdc $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/backend.mk \
+  $(ROOT)/flow/common/platform.mk $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl macro_place.tcl \
-  regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) $(ROOT)/flow/common/scan.tcl
-TOP_PLACE_INPUTS = $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/units.tcl
+  regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
+  $(addprefix $(ROOT)/flow/common/, scan.tcl make_tracks.tcl fastroute.tcl)
+TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
+TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl)
+TOP_CTS_INPUTS = $(TOP_HOOKS)/cts.tcl
+TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
+  SKIP_CTS_REPAIR_TIMING TOP_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+TOP_GRT_INPUTS = $(TOP_HOOKS)/tile_antennas.tcl
+TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
+TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
+TOP_FILL_SETTINGS = FILL_CELLS
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_INPUTS)
+top_hash = $(call stage_stamp,$(TOP_FLOW_MAKE),$(filter-out TOP_%,$(MAKEOVERRIDES)),$(1),$(2))
+
+$(TOP_STAMPS)/synth.sha256: FORCE
+	@$(call top_hash,$$($(TOP_FLOW_MAKE) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p') $(TOP_SYNTH_INPUTS))
+
+$(TOP_STAMPS)/floorplan.sha256: FORCE
+	@$(call top_hash,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_STAMPS)/gpl.sha256: FORCE
+	@$(call top_hash,$(TOP_GPL_INPUTS))
+
+$(TOP_STAMPS)/place.sha256: FORCE
+	@$(call top_hash,$(TOP_PLACE_INPUTS))
+
+$(TOP_STAMPS)/groute_check.sha256: FORCE
+	@$(call top_hash,$(TOP_HOOKS)/groute.tcl $(TOP_HOOKS)/overflow.tcl)
+
+$(TOP_STAMPS)/cts.sha256: FORCE
+	@$(call top_hash,$(TOP_CTS_INPUTS),$(TOP_CTS_SETTINGS))
+
+$(TOP_STAMPS)/grt.sha256: FORCE
+	@$(call top_hash,$(TOP_GRT_INPUTS),$(TOP_GRT_SETTINGS))
+
+$(TOP_STAMPS)/route.sha256: FORCE
+	@$(call top_hash,,$(TOP_ROUTE_SETTINGS))
+
+$(TOP_STAMPS)/fill.sha256: FORCE
+	@$(call top_hash,,$(TOP_FILL_SETTINGS))
+
+# Stages
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.sha256
 	$(TOP_FLOW_MAKE) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/gpl.sha256
 	$(TOP_FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_HOOKS)/unit_buffers.tcl $(TOP_HOOKS)/units.tcl
-	$(TOP_FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAMPS)/place.sha256
+	$(TOP_FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 
 # Global route of the placed design, for the overflow that sizes the spine
 # and the channels
-$(TOP_RESULTS)/3_groute.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/groute.tcl $(TOP_HOOKS)/overflow.tcl
+$(TOP_RESULTS)/3_groute.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/groute_check.sha256
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/groute.tcl RUN_LOG_NAME_STEM=3_groute
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
+	$(TOP_FLOW_MAKE) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha256
+	$(TOP_FLOW_MAKE) do-5_1_grt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
+	$(TOP_FLOW_MAKE) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
+	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW_MAKE) do-finish do-gds
 
 $(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl $(TOP_HOOKS)/picture.py
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-groute top-picture
+.PHONY: top-synth top-floorplan top-gpl top-place top-groute top-cts top-grt top-route top-gds top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-groute: $(TOP_RESULTS)/3_groute.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
+
+# Timing views and abstract of the finished top, one corner a session: with
+# several corners loaded, the fast view would get the slow clock-to-output.
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_VIEW_CORNERS = slow typ fast
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/iso_engine.lef
+
+$(TOP_VIEWS)/iso_engine.lef: $(TOP_RESULTS)/6_final.gds
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(TOP_FLOW_MAKE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  cp $(TOP_RESULTS)/iso_engine_$$corner.lib $(TOP_VIEWS)/iso_engine_$$corner.lib || exit 1; \
+	done
+	cp $(TOP_RESULTS)/iso_engine.lef $(TOP_VIEWS)/iso_engine.lef
+
+# Hand-off to chip integration: layout, abstract, timing views, netlist,
+# parasitics and the constraints of each mode
+HANDOFF = $(BUILD)/handoff/iso_engine
+
+.PHONY: handoff
+handoff: $(TOP_VIEWS)/iso_engine.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/iso_engine.gds
+	cp $(TOP_VIEWS)/iso_engine.lef $(TOP_VIEWS)/iso_engine_*.lib $(HANDOFF)/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/iso_engine.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/iso_engine.spef
+	cp $(ROOT)/constraints/iso_engine.sdc $(ROOT)/constraints/iso_engine_func.sdc \
+	  $(ROOT)/constraints/iso_engine_shift.sdc $(HANDOFF)/
+	cp $(TILE_VIEWS)/iso_tile.gds $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_*.lib $(HANDOFF)/
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/iso_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/iso_tile.spef
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"

@@ -49,11 +49,15 @@ foreach tile [lsort -real -index 0 $west_tiles] {
   lappend spans [list $bottom [expr {$tile_bottom - $::read_channel}]]
   set bottom $tile_top
 }
-set tower [list tower_valid tower_first]
+# tower_valid and tower_first reach every bank's command register in the
+# beat's own cycle, so they enter in the middle span, nearest the spine's
+# centre.
+set tower {}
 for {set bit 0} {$bit < 288} {incr bit} {
   lappend tower "tower_data\[$bit\]"
 }
-set share [expr {int(ceil([llength $tower] / 3.0))}]
+set share [expr {int(ceil(([llength $tower] + 2) / 3.0))}]
+set tower [linsert $tower $share tower_valid tower_first]
 foreach span $spans {
   lassign $span low high
   set_io_pin_constraint -pin_names [get_ports [lrange $tower 0 [expr {$share - 1}]]] \

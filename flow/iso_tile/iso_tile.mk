@@ -16,11 +16,7 @@ TILE_ORFS = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDIR=/t
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 TILE_OPENROAD = openroad -exit -no_init -threads 8
 
-# Stage inputs
-# Each stage is redone when the content of its inputs changes. A stamp holds
-# their hashes and the flow settings given on the command line, and is
-# rewritten only when they differ, so a file that is touched but not changed
-# leaves the stage alone.
+# Stage inputs (see stamps.mk)
 TILE_SYNTH_INPUTS = $(ROOT)/rtl/iso_config.svh $(ROOT)/constraints/iso_tile.sdc \
   $(TILE_CONFIG) $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/clock_gating.tcl
 TILE_FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/, \
@@ -39,10 +35,7 @@ TILE_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCRE
 TILE_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TILE_FILL_SETTINGS = FILL_CELLS
 
-tile_hash = mkdir -p $(TILE_STAMPS); \
-  { echo "$(filter-out TILE_%,$(MAKEOVERRIDES))"; $(if $(1),sha256sum $(1);) \
-    $(if $(2),$(TILE_ORFS) $(addprefix print-,$(2)) | grep -E '^[A-Z_]+: ';) } > $@.$$$$ || exit 1; \
-  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+tile_hash = $(call stage_stamp,$(TILE_ORFS),$(filter-out TILE_%,$(MAKEOVERRIDES)),$(1),$(2))
 
 $(TILE_STAMPS)/synth.sha256: FORCE
 	@$(call tile_hash,$$($(TILE_ORFS) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p') $(TILE_SYNTH_INPUTS))

@@ -1,0 +1,36 @@
+# iso_engine settings from the clock tree to the GDS, included from config.mk
+
+ifneq ($(DESIGN_CONFIG),)
+# Clock tree
+# Leaf clusters hold 8 sinks, IHP's fanout limit. The trunk runs about
+# 1.2 mm from the south edge to the root, with a buffer every 150 um. The
+# tiles and SRAMs are macro sinks and the tree allows for the tile's own
+# insertion delay from its Liberty view.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 150
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers $(CTS_BUF_DISTANCE)
+
+# Repair on the built tree
+# The port delays count from the mean clock arrival at the port registers,
+# which exists only once the tree is built, so cts.tcl reads the SDC again
+# before it repairs setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
+
+# Global route
+# The tile's abstract carries no antenna values, so diodes go beside its
+# inputs and beside every gate that it drives before the nets are routed.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tile_antennas.tcl
+
+# Fill
+# Decap cells break the Metal1 rule M1.b of this kit, so the rows get plain
+# fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+endif
