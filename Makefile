@@ -23,7 +23,27 @@ ci:
 	  tile-flow '$(MAKE) tile-ci' \
 	  tile-floorplan '$(MAKE) tile-check-floorplan tile-check-floorplan-fails TILE_CHECK_DB=$(TILE_GPL_DB)' \
 	  tile-early 'signoff run signoff/iso_tile.toml --early $(TILE_GPL_DB) --out build/ci/tile_early' \
-	  four-state '$(MAKE) four-state four-state-fails'
+	  four-state '$(MAKE) four-state four-state-fails' \
+	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails'
+
+# Full sign-off: every level rebuilt to GDS from its committed inputs, the
+# sign-off command on each, then the checks of our own. Each step's log is
+# under build/steps/; the target fails if any step fails.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff
+signoff:
+	scripts/run_steps.sh \
+	  tile-build '$(MAKE) tile-gds tile-views' \
+	  top-build '$(MAKE) top-gds' \
+	  tile-signoff 'signoff run signoff/iso_tile.toml -j 8 --out $(SIGNOFF_OUT)/iso_tile' \
+	  top-signoff 'signoff run signoff/iso_engine.toml -j 8 --out $(SIGNOFF_OUT)/iso_engine' \
+	  tile-utilization '$(MAKE) tile-check-floorplan TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb' \
+	  flat-timing '$(MAKE) flat-timing TILE_SIGNOFF=$(SIGNOFF_OUT)/iso_tile TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine' \
+	  scan-flush '$(MAKE) scan-flush scan-flush-top' \
+	  idle-power '$(MAKE) idle-power TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine' \
+	  topmetal2 '$(MAKE) topmetal2-spacing' \
+	  four-state '$(MAKE) four-state'
 
 # Checks of our own
 # The scan flush needs the tile's final netlist (make tile-gds), so it stays out of CI.
@@ -35,6 +55,39 @@ scan-flush:
 scan-flush-fails:
 	! python3 scripts/scan_flush.py --cut 700 --build build/scan_flush_cut
 
+# Flat timing of the whole hierarchy in sta, with the clock insertion delay
+# to every flop, from each level's final netlist and parasitics
+.PHONY: flat-timing flat-timing-fails
+flat-timing:
+	FLAT_LEVEL=iso_tile scripts/flat_timing.sh
+	scripts/flat_timing.sh
+
+# Flat timing must reject a tightened clock, a missing SPEF and an insertion delay over its limit
+flat-timing-fails:
+	! FLAT_LEVEL=iso_tile FLAT_MODES=func FLAT_CORNERS=slow FLAT_CLOCK_PERIOD=6.5 FLAT_BUILD=build/own_sta/fails_period scripts/flat_timing.sh
+	grep -q 'problem setup slack' build/own_sta/fails_period/flat_timing.txt
+	! FLAT_LEVEL=iso_tile FLAT_MODES=func FLAT_CORNERS=fast TILE_SPEF_DIR=build/own_sta/no_parasitics FLAT_BUILD=build/own_sta/fails_spef scripts/flat_timing.sh
+	grep -q 'problem missing SPEF' build/own_sta/fails_spef/flat_timing.txt
+	! FLAT_LEVEL=iso_tile FLAT_MODES=func FLAT_CORNERS=slow FLAT_INSERTION_LIMIT=1.2 FLAT_BUILD=build/own_sta/fails_insertion scripts/flat_timing.sh
+	grep -q 'problem clock insertion delay' build/own_sta/fails_insertion/flat_timing.txt
+
+# TopMetal2 wide-line spacing (TM2.bR) on the top's final GDS
+.PHONY: topmetal2-spacing topmetal2-spacing-fails
+topmetal2-spacing:
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py --expect-topmetal2
+
+# The spacing check must pass the clean layouts and find a violation in each failing one
+TOPMETAL2_CASES = $(BUILD)/topmetal2_cases
+topmetal2-spacing-fails:
+	$(PYTHON_EXE) tests/cases/make_topmetal2_cases.py --out $(TOPMETAL2_CASES)
+	for name in tm2_pass tm2_pass_inductor; do \
+	  $(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_CASES)/$$name.gds --top $$name || exit 1; \
+	done
+	for name in tm2_fail tm2_fail_wide_pair tm2_fail_run tm2_fail_cell tm2_empty; do \
+	  $(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_CASES)/$$name.gds --top $$name --expect-topmetal2; \
+	  test $$? -eq 1 || exit 1; \
+	done
+
 four-state:
 	scripts/four_state_reset.sh
 
@@ -43,5 +96,6 @@ four-state-fails:
 	! FOUR_STATE_BUILD=build/four_state_x scripts/four_state_reset.sh +break=x
 	! FOUR_STATE_BUILD=build/four_state_data scripts/four_state_reset.sh +break=data
 
+include flow/common/stamps.mk
 include flow/iso_tile/iso_tile.mk
 include flow/iso_engine/iso_engine.mk
