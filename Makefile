@@ -15,6 +15,7 @@ TILE_GPL_DB = $(TILE_RESULTS)/3_3_place_gp.odb
 ci:
 	scripts/run_steps.sh \
 	  model 'python3 -m pytest -q model' \
+	  scan-trace 'python3 -m pytest -q tests/scan' \
 	  vectors 'python3 tests/gen_cases.py --check' \
 	  tile-unit 'python3 tests/tile/run_tile_test.py --build build/ci/tile_unit' \
 	  engine-function 'signoff run signoff/iso_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/engine_function' \
@@ -51,9 +52,20 @@ signoff:
 scan-flush:
 	python3 scripts/scan_flush.py
 
-# The flush must reject a chain with one scan connection cut
+# The flush must reject exactly the chain with one scan connection cut
 scan-flush-fails:
-	! python3 scripts/scan_flush.py --cut 700 --build build/scan_flush_cut
+	set -o pipefail; ! python3 scripts/scan_flush.py --cut 700 --build build/scan_flush_cut | tee build/scan_flush_cut.log
+	grep -q '^1 passed, 1 failed$$' build/scan_flush_cut.log
+
+# The top's seven chains run through the tiles' chains, on both levels'
+# final netlists
+.PHONY: scan-flush-top scan-flush-top-fails
+scan-flush-top:
+	python3 scripts/scan_flush.py --level iso_engine
+
+scan-flush-top-fails:
+	set -o pipefail; ! python3 scripts/scan_flush.py --level iso_engine --cut 1000 --build build/scan_flush_top_cut | tee build/scan_flush_top_cut.log
+	grep -q '^6 passed, 1 failed$$' build/scan_flush_top_cut.log
 
 # Flat timing of the whole hierarchy in sta, with the clock insertion delay
 # to every flop, from each level's final netlist and parasitics
