@@ -42,7 +42,7 @@ signoff:
 	  tile-utilization '$(MAKE) tile-check-floorplan TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb' \
 	  flat-timing '$(MAKE) flat-timing TILE_SIGNOFF=$(SIGNOFF_OUT)/iso_tile TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine' \
 	  scan-flush '$(MAKE) scan-flush scan-flush-top' \
-	  idle-power '$(MAKE) idle-power TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine' \
+	  idle-power '$(MAKE) idle-power' \
 	  topmetal2 '$(MAKE) topmetal2-spacing' \
 	  four-state '$(MAKE) four-state'
 
@@ -82,6 +82,19 @@ flat-timing-fails:
 	grep -q 'problem missing SPEF' build/own_sta/fails_spef/flat_timing.txt
 	! FLAT_LEVEL=iso_tile FLAT_MODES=func FLAT_CORNERS=slow FLAT_INSERTION_LIMIT=1.2 FLAT_BUILD=build/own_sta/fails_insertion scripts/flat_timing.sh
 	grep -q 'problem clock insertion delay' build/own_sta/fails_insertion/flat_timing.txt
+
+# Idle against full-load standard-cell power on the final layout, from a
+# gate-level simulation of the workload run
+.PHONY: idle-power idle-power-fails
+IDLE_POWER_ARGS ?=
+idle-power:
+	python3 scripts/idle_power.py $(IDLE_POWER_ARGS)
+
+# The check must reject an idle figure measured on the load window's activity
+idle-power-fails:
+	mkdir -p build/own_power
+	! python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --idle-activity load > build/own_power/idle_power_fails.log
+	grep -q '^FAIL idle power' build/own_power/idle_power_fails.log
 
 # TopMetal2 wide-line spacing (TM2.bR) on the top's final GDS
 .PHONY: topmetal2-spacing topmetal2-spacing-fails

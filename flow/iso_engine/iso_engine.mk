@@ -12,7 +12,7 @@ TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDI
 # Stage inputs (see stamps.mk)
 # The top is built on the tile's views, so a new tile restarts it.
 TOP_TILE_VIEWS = $(addprefix $(TILE_VIEWS)/, iso_tile.lef iso_tile.gds iso_tile_slow.lib iso_tile_typ.lib iso_tile_fast.lib)
-TOP_SYNTH_INPUTS = $(ROOT)/constraints/iso_engine.sdc $(TOP_HOOKS)/config.mk $(TOP_HOOKS)/backend.mk \
+TOP_SYNTH_INPUTS = $(ROOT)/constraints/iso_engine.sdc $(TOP_HOOKS)/config.mk \
   $(ROOT)/flow/common/platform.mk $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl macro_place.tcl \
   regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
@@ -22,7 +22,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_r
 TOP_CTS_INPUTS = $(TOP_HOOKS)/cts.tcl
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING TOP_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-TOP_GRT_INPUTS = $(TOP_HOOKS)/tile_antennas.tcl
+TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
