@@ -268,12 +268,17 @@ the order of higher core ET, then lower phi (numeric, 0 to 71), then lower eta. 
 all zeros and sort last. For example, entry (ET 80, eta 3, local phi 5) of tile 2 leaves as phi 29,
 and it goes ahead of an entry with ET 80 at eta 1 and phi 30.
 
-The merge has three stages after the capture at E10. At E11 three odd-even merges of 4 + 4 combine
-tiles 0 and 1, 2 and 3, and 4 and 5 into ranked lists of eight. E12 and E13 select the best eight
-of the first two lists and sort them. From E14 to E21 the output merges that list with the third
-one, one entry per cycle. Where two entries from different strips meet, only their ET is compared
-and the lower strip wins a tie. This is the order of the rule, because every phi of a lower strip
-is lower.
+The merge has three stages after the capture at E10. At E11 three rank merges of 4 + 4 combine
+tiles 0 and 1, 2 and 3, and 4 and 5 into ranked lists of eight. At E12 the ET of every entry is
+compared with every entry of the other two lists (192 comparisons). At E13 each entry's place in the
+event is its rank in its own list plus the number of entries of the other lists ahead of it, and the
+entries placed 0 to 7 are selected. From E14 to E21 the output sends that list one entry per cycle.
+Where two entries from different strips meet, only their ET is compared and the lower strip wins a
+tie. This is the order of the rule, because every phi of a lower strip is lower.
+
+Each row of comparisons against a ranked list is a prefix of ones, so a count is read from where the
+row steps from one to zero, and no stage needs an adder. A rank merge of this kind relies on each
+input list being ranked, which the kept list guarantees.
 
 The eight candidates are the best eight of the 24 kept entries, not of every seed in the event.
 If tile 0 finds six seeds that are all higher than any other seed of the event, only its best four
@@ -312,9 +317,11 @@ removed.
    * - E10
      - merge input registers capture the six lists
    * - E11
-     - three merges of 4 + 4
-   * - E12, E13
-     - best eight of the first two lists, sorted
+     - three rank merges of 4 + 4
+   * - E12
+     - ET comparisons between the three lists of eight
+   * - E13
+     - best eight of the three lists selected in rank order
    * - E14
      - output register loaded with rank 0
    * - E15

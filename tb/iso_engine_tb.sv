@@ -212,6 +212,7 @@ module iso_engine_tb;
   bit sent_expected [MAX_SENT];
   bit sent_optional [MAX_SENT];
   bit sent_timed [MAX_SENT];
+  int sent_out_edge [MAX_SENT];
   int pending [$];
 
   function automatic int new_event(input int set, input int index, input bit expected,
@@ -226,6 +227,7 @@ module iso_engine_tb;
     sent_expected[record] = expected;
     sent_optional[record] = optional;
     sent_timed[record] = timed;
+    sent_out_edge[record] = 0;
     return record;
   endfunction
 
@@ -380,6 +382,7 @@ module iso_engine_tb;
   function automatic void accept_output(input int record, input int edge_number);
     int latency;
     latency = edge_number - sent_last_edge[record];
+    sent_out_edge[record] = edge_number;
     out_events++;
     if (sent_timed[record]) begin
       if (latency > max_latency) max_latency = latency;
@@ -786,7 +789,7 @@ module iso_engine_tb;
   endtask
 
   // Memory test helpers
-  task automatic enter_bist(input string where);
+  task automatic enter_bist(input string where, input bit show = 1'b1);
     logic [15:0] rdata;
     real took;
     real limit;
@@ -797,9 +800,18 @@ module iso_engine_tb;
 
     // Allow for the request load, both synchronisers and the acknowledge flop
     limit = (BIST_ENTRY_LIMIT + 4) * period_ns + 5.0 * SC_PERIOD_NS;
-    $display("%s: BIST mode entered %0.1f ns after reg_req rose (limit %0.1f ns)", where, took, limit);
+    if (show) $display("%s: BIST mode entered %0.1f ns after reg_req rose (limit %0.1f ns)", where, took, limit);
     if (took > limit) fail($sformatf("%s: BIST mode entry took %0.1f ns, limit %0.1f ns", where, took, limit));
   endtask
+
+  // Candidate stream at the moment reg_ack rises
+  int ack_out_events = 0;
+  int ack_out_index = 0;
+
+  always @(posedge reg_ack) begin : ack_watch
+    ack_out_events = out_events;
+    ack_out_index = out_index;
+  end
 
   task automatic leave_bist(input string where);
     write_reg(ADDR_BIST_MODE, 16'h0000, 2000);
@@ -1071,6 +1083,150 @@ module iso_engine_tb;
     check_counters(0, 0, 0, "settings");
   endtask
 
+  // Requests planned ahead at a known edge, with an event placed around them
+  localparam int LEAD_SC = 26;
+  localparam int ROW_PAUSE = 20;
+
+  // Waits for a falling sc_clk edge and returns the clk edge at which sc_clk loads a request
+  // raised LEAD_SC cycles later
+  task automatic plan_request(output int load_edge);
+    @(negedge sc_clk);
+    load_edge = int'($floor(($realtime + LEAD_SC * SC_PERIOD_NS + SC_HALF_NS) / period_ns + 0.5));
+  endtask
+
+  task automatic await_planned(input int load_edge, input string where);
+    repeat (LEAD_SC - 1) @(negedge sc_clk);
+    fork
+      begin
+        @(negedge sc_clk);
+        @(posedge sc_clk);
+        if (cycle != load_edge)
+          fail($sformatf("bench: %s, request loaded at edge %0d instead of %0d", where, cycle, load_edge));
+      end
+    join_none
+  endtask
+
+  // Rows 0 to 18 back to back, then a pause long enough for the tiles to go idle before row 19,
+  // so that the fetch of row 19 is the only work in flight for a few cycles
+  function automatic int push_paused_event(input int index, input int start_edge, input bit optional);
+    int record;
+    push_wait(start_edge);
+    record = new_event(SET_WORKLOAD, index, 1'b1, optional, 1'b1);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (beat == BEATS - 2) push_idle(ROW_PAUSE);
+      beat_queue.push_back(make_entry(KIND_BEAT, beat == 0, beat == BEATS - 1, record, beat));
+    end
+    return record;
+  endfunction
+
+  function automatic int beats_after(input int edge_number);
+    int count;
+    count = 0;
+    foreach (beat_log[i]) if (beat_log[i] > edge_number) count++;
+    return count;
+  endfunction
+
+  function automatic void forget_pending(input int record);
+    for (int i = pending.size() - 1; i >= 0; i--) if (pending[i] == record) pending.delete(i);
+  endfunction
+
+  // STATUS read at every cycle of an event, from before its first beat to after its last candidate.
+  // The register is sampled about five edges after sc_clk loads the request, and position counts
+  // from the first beat to that edge. We allow two to eight edges, and engine_idle must read 0
+  // wherever that whole span lies between the first beat and the last candidate.
+  task automatic status_sweep(input int index);
+    int load_edge;
+    int record;
+    int checked;
+    logic [15:0] status;
+    string where;
+    checked = 0;
+    ensure_settings(SET_WORKLOAD, index);
+    for (int position = -10; position <= BEATS + ROW_PAUSE + 30; position++) begin
+      where = $sformatf("STATUS at event position %0d", position);
+      plan_request(load_edge);
+      record = push_paused_event(index, load_edge + 5 - position, 1'b0);
+      await_planned(load_edge, where);
+      read_reg(ADDR_STATUS, status);
+      drain();
+      if (load_edge + 8 < sent_first_edge[record]) begin
+        if (!status[3]) fail($sformatf("%s: engine_idle 0 before the event", where));
+      end else if (load_edge + 2 >= sent_first_edge[record] && load_edge + 8 < sent_out_edge[record] - 1) begin
+        checked++;
+        if (status[3]) fail($sformatf("%s: engine_idle 1 while the event is in flight", where));
+      end
+    end
+    $display("STATUS sweep: %0d reads inside an event", checked);
+    if (checked < BEATS + ROW_PAUSE) fail("STATUS sweep: too few reads inside the event");
+  endtask
+
+  // BIST mode requested at every cycle of one event, from before its first beat to after its last.
+  // Position counts from the first beat to the edge about four after the request load, where the
+  // mode change starts. A complete event must leave before the write is acknowledged, an open one
+  // is dropped with exactly its later beats counted, and an event that the request meets at its
+  // first beat is refused whole.
+  task automatic bist_entry_sweep(input int index);
+    int record;
+    int load_edge;
+    int events_before;
+    int previous_beats;
+    int refused;
+    int dropped;
+    int complete;
+    bit matched;
+    logic [15:0] beats;
+    logic [15:0] events;
+    string where;
+    previous_beats = BEATS;
+    refused = 0;
+    dropped = 0;
+    complete = 0;
+    ensure_settings(SET_WORKLOAD, index);
+    for (int position = -3; position <= BEATS + ROW_PAUSE + 3; position++) begin
+      where = $sformatf("BIST entry at event position %0d", position);
+      plan_request(load_edge);
+      record = push_paused_event(index, load_edge + 4 - position, 1'b1);
+      events_before = out_events;
+      beat_log.delete();
+      log_beats = 1'b1;
+      await_planned(load_edge, where);
+      enter_bist(where, 1'b0);
+      wait_queue_empty(200);
+      log_beats = 1'b0;
+      leave_bist(where);
+
+      // The counters tell which case the request met
+      read_reg(ADDR_BEATS_DROPPED, beats);
+      read_reg(ADDR_EVENTS_DROPPED, events);
+      expect_reg(ADDR_EVENTS_OVERRUN, 16'h0000, 16'hFFFF, {where, ", EVENTS_OVERRUN"});
+      matched = 1'b0;
+      for (int delay = 2; delay <= 6; delay++)
+        if (int'(beats) == beats_after(load_edge + delay)) matched = 1'b1;
+      if (!matched)
+        fail($sformatf("%s: BEATS_DROPPED %0d does not match the beats after the request", where, beats));
+      if (int'(beats) > previous_beats)
+        fail($sformatf("%s: BEATS_DROPPED %0d, more than at the position before", where, beats));
+      previous_beats = int'(beats);
+
+      if (beats == 16'd0) begin
+        complete++;
+        if (events != 16'h0000) fail($sformatf("%s: EVENTS_DROPPED %0d for a complete event", where, events));
+        if (ack_out_events != events_before + 1 || ack_out_index != 0)
+          fail($sformatf("%s: BIST_MODE write acknowledged before the complete event had left", where));
+      end else begin
+        if (beats == 16'(BEATS)) refused++;
+        else dropped++;
+        if (events != ((beats == 16'(BEATS)) ? 16'h0000 : 16'h0001))
+          fail($sformatf("%s: EVENTS_DROPPED %0d with %0d beats dropped", where, events, beats));
+        if (out_events != events_before) fail($sformatf("%s: the dropped event came out", where));
+        forget_pending(record);
+      end
+      clear_counters();
+    end
+    $display("BIST entry sweep: %0d events refused, %0d dropped while open, %0d complete", refused, dropped, complete);
+    if (refused == 0 || dropped == 0 || complete == 0) fail("BIST entry sweep: a case was not reached");
+  endtask
+
   task automatic test_regport_bist();
     logic [15:0] status;
     int record;
@@ -1218,6 +1374,10 @@ module iso_engine_tb;
     clear_counters();
     run_stream(SET_WORKLOAD, 22, 3, RATE_INTERVAL, GAP_NONE, 1'b0, 1'b1);
     drain();
+
+    // STATUS and BIST mode requested at every cycle of an event
+    status_sweep(27);
+    bist_entry_sweep(28);
 
     // BIST mode entered while a link has stopped mid-event
     record = push_partial(SET_WORKLOAD, 25, 11, GAP_NONE);
