@@ -5,14 +5,16 @@ ifneq ($(DESIGN_CONFIG),)
 # Leaf clusters hold 8 sinks, IHP's fanout limit. The trunk runs about
 # 1.2 mm from the south edge to the root, with a buffer every 150 um. The
 # tiles and SRAMs are macro sinks and the tree allows for the tile's own
-# insertion delay from its Liberty view.
+# insertion delay from its Liberty view. Only the root and trunk get the
+# wide-spacing rule: with it on every level, the leaf nets along the SRAM rows
+# overflowed global route.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 150
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-  -distance_between_buffers $(CTS_BUF_DISTANCE)
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr root_only
 
 # Repair on the built tree
 # The port delays count from the mean clock arrival at the port registers,
@@ -25,9 +27,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.1
 
 # Global route
-# The tile's abstract carries no antenna values, so diodes go beside its
-# inputs and beside every gate that it drives before the nets are routed.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/tile_antennas.tcl
+# Layer capacities for the SRAM rows, and diodes beside the tiles' inputs and
+# every gate that they drive, since the tile's abstract carries no antenna
+# values.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
 
 # Fill
 # Decap cells break the Metal1 rule M1.b of this kit, so the rows get plain
