@@ -10,6 +10,7 @@ help:
 
 # Checks run on every landing; each step's log is under build/steps/
 TILE_GPL_DB = $(TILE_RESULTS)/3_3_place_gp.odb
+TOP_CI_DB = $(BUILD)/ci/top/results/ihp-sg13g2/iso_engine/base/3_place.odb
 
 .PHONY: ci
 ci:
@@ -24,6 +25,8 @@ ci:
 	  tile-flow '$(MAKE) tile-ci' \
 	  tile-floorplan '$(MAKE) tile-check-floorplan tile-check-floorplan-fails TILE_CHECK_DB=$(TILE_GPL_DB)' \
 	  tile-early 'signoff run signoff/iso_tile.toml --early $(TILE_GPL_DB) --out build/ci/tile_early' \
+	  top-flow '$(MAKE) top-place TOP_WORK=$(BUILD)/ci/top' \
+	  top-early 'signoff run signoff/iso_engine.toml --early $(TOP_CI_DB) --out build/ci/top_early' \
 	  four-state '$(MAKE) four-state four-state-fails' \
 	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails'
 

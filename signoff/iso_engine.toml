@@ -6,7 +6,8 @@ patience = 6
 [vars]
 design_json = "design.json"
 results = "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
-tile_views = "build/iso_tile/views"
+tile_views = "views/iso_tile"
+tile_gds = "build/iso_tile/views/iso_tile.gds"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -27,7 +28,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "iso_tile"
 lef = "$tile_views/iso_tile.lef"
-gds = "$tile_views/iso_tile.gds"
+gds = "$tile_gds"
 lib = { slow = "$tile_views/iso_tile_slow.lib", typical = "$tile_views/iso_tile_typ.lib", fast = "$tile_views/iso_tile_fast.lib" }
 
 [[inserted]]

@@ -18,11 +18,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # Repair on the built tree
 # The port delays count from the mean clock arrival at the port registers,
-# which exists only once the tree is built, so cts.tcl reads the SDC again
+# which exists only once the tree is built, so cts_repair.tcl reads the SDC again
 # before it repairs setup and hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc
-export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.1
 

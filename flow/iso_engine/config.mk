@@ -20,13 +20,14 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/iso_engine.sdc
 # from its Liberty in synthesis.
 export SRAM_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/iso_tile/views
+TILE_VIEWS ?= $(PROJECT_ROOT)/views/iso_tile
+TILE_GDS ?= $(PROJECT_ROOT)/build/iso_tile/views/iso_tile.gds
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef $(TILE_VIEWS)/iso_tile.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib $(TILE_VIEWS)/iso_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib $(TILE_VIEWS)/iso_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib $(TILE_VIEWS)/iso_tile_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds $(TILE_VIEWS)/iso_tile.gds
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds $(TILE_GDS)
 
 # Synthesis keeps the module hierarchy in the cell names, so that the
 # floorplan can hold the spine's logic between the columns

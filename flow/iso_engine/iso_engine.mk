@@ -7,11 +7,13 @@ TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDI
   $${PDK_ROOT:+PDK_ROOT="$$PDK_ROOT"} $${PYTHON_EXE:+PYTHON_EXE="$$PYTHON_EXE"} \
   MAKEFLAGS="$$MAKEFLAGS" FLOW_HOME=$(FLOW_HOME) \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_HOOKS)/config.mk WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TILE_VIEWS)
+  DESIGN_CONFIG=$(TOP_HOOKS)/config.mk WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TILE_MODEL_VIEWS) \
+  TILE_GDS=$(TILE_VIEWS)/iso_tile.gds
 
 # Stage inputs (see stamps.mk)
-# The top is built on the tile's views, so a new tile restarts it.
-TOP_TILE_VIEWS = $(addprefix $(TILE_VIEWS)/, iso_tile.lef iso_tile.gds iso_tile_slow.lib iso_tile_typ.lib iso_tile_fast.lib)
+# The top is built on the tile's abstract and timing views, so new views
+# restart it. The tile's GDS joins only at the end.
+TOP_TILE_VIEWS = $(addprefix $(TILE_MODEL_VIEWS)/, iso_tile.lef iso_tile_slow.lib iso_tile_typ.lib iso_tile_fast.lib)
 TOP_SYNTH_INPUTS = $(ROOT)/constraints/iso_engine.sdc $(TOP_HOOKS)/config.mk \
   $(ROOT)/flow/common/platform.mk $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl macro_place.tcl \
@@ -19,9 +21,9 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl mac
   $(addprefix $(ROOT)/flow/common/, scan.tcl make_tracks.tcl fastroute.tcl)
 TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl)
-TOP_CTS_INPUTS = $(TOP_HOOKS)/cts.tcl
+TOP_CTS_INPUTS = $(ROOT)/flow/common/cts_repair.tcl
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
-  SKIP_CTS_REPAIR_TIMING TOP_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+  SKIP_CTS_REPAIR_TIMING LEVEL_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
@@ -56,6 +58,9 @@ $(TOP_STAMPS)/route.sha256: FORCE
 $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
 
+$(TOP_STAMPS)/gds.sha256: FORCE
+	@$(call top_hash,$(TILE_VIEWS)/iso_tile.gds)
+
 # Stages
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha256
 	$(TOP_FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
@@ -87,7 +92,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/gds.sha256
 	$(TOP_FLOW_MAKE) do-finish do-gds
 
 $(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl $(TOP_HOOKS)/picture.py

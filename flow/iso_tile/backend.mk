@@ -19,11 +19,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # Repair on the built tree
 # The port delays count from the mean clock arrival at the registers, which
-# exists only once the tree is built. The stock repair is skipped, and cts.tcl
+# exists only once the tree is built. The stock repair is skipped, and cts_repair.tcl
 # reads the SDC again before it repairs setup and hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
-export TILE_SDC = $(PROJECT_ROOT)/constraints/iso_tile.sdc
-export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iso_tile.sdc
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Setup is repaired with a margin at the tree and at global route, because

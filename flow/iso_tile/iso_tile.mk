@@ -6,6 +6,9 @@ TILE_WORK := $(BUILD)/iso_tile
 TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/iso_tile/base
 TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_VIEWS := $(TILE_WORK)/views
+# The tile's abstract and timing views are also kept in the repository, so
+# that the top can be placed without building the tile first
+TILE_MODEL_VIEWS := $(ROOT)/views/iso_tile
 
 # The tile's ORFS runs start from a clean environment, so that no other
 # level's exported settings reach them.
@@ -27,9 +30,9 @@ TILE_PLACE_INPUTS = $(ROOT)/flow/iso_tile/place.tcl
 
 # The later stages are stamped with the values of their own settings from
 # backend.mk, so that a change to one of them restarts only that stage.
-TILE_CTS_INPUTS = $(ROOT)/flow/iso_tile/cts.tcl
+TILE_CTS_INPUTS = $(ROOT)/flow/common/cts_repair.tcl
 TILE_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
-  SKIP_CTS_REPAIR_TIMING TILE_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+  SKIP_CTS_REPAIR_TIMING LEVEL_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 TILE_GRT_INPUTS = $(ROOT)/flow/iso_tile/groute.tcl
 TILE_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TILE_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
@@ -121,6 +124,8 @@ $(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds
 	done
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/iso_tile.gds
 	cp $(TILE_RESULTS)/iso_tile.lef $(TILE_VIEWS)/iso_tile.lef
+	mkdir -p $(TILE_MODEL_VIEWS)
+	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_*.lib $(TILE_MODEL_VIEWS)/
 
 # Floorplan and scan targets
 TILE_CHECK_DB ?= $(TILE_RESULTS)/3_place.odb

@@ -1,11 +1,11 @@
-# Top timing repair on the built clock tree, sourced as POST_CTS_TCL
+# Timing repair on the built clock tree, sourced as POST_CTS_TCL at each level
 
 # Port budgets
 # The SDC places the port delays at the mean clock arrival once the tree is
 # marked as built. Sourcing it again redefines the clocks, so they are
 # propagated again before repair.
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
+source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
