@@ -708,6 +708,14 @@ channel, which is 703.42 um, and three units are 2,110.26 um tall. Two columns o
 narrowest spine of 350 um. The die is then about 2,110 um on a side (4.45 mm2). The macro is
 784.48 um wide, which leaves a gap of 85.28 um on the spine side of each column.
 
+The channels were then widened from the top's global-route overflow (`Channels and spine`_) to a
+110 um read channel and an 85 um bank channel. A unit is then 434.70 + 110 + 2 x 64.36 + 2 + 85 =
+760.42 um (the 2 um keep the two macros apart), three units are 2,281.26 um, and with the core
+margin of 25 um on each side and rounding to rows the die is 2,336.04 um square (5.457 mm2). The
+spine takes up the difference between the columns and the square, 541.9 um, and the gap beside
+each macro row stays 85.28 um. These are the outline figures of the first full pass (run
+top-route-1).
+
 Channels and spine
 ------------------
 

@@ -32,6 +32,12 @@ export SETUP_SLACK_MARGIN = 0.1
 # values.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
 
+# Timing ECO on the routed database (eco.tcl, in the flow variant eco)
+# Setup gets a small margin for the difference between the flow's extraction
+# and sign-off's; hold gets the margin that the tile needed at sign-off.
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
+
 # Fill
 # Decap cells break the Metal1 rule M1.b of this kit, so the rows get plain
 # fill only.

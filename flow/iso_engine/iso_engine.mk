@@ -1,6 +1,8 @@
 # Top level flow targets, run in build/iso_engine
 TOP_WORK ?= $(BUILD)/iso_engine
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/base
+# The final layout is the timing ECO's, in the flow variant eco
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/eco
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_HOOKS = $(ROOT)/flow/iso_engine
 TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDIR=/tmp \
@@ -28,6 +30,7 @@ TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS OR_SEED
 
 top_hash = $(call stage_stamp,$(TOP_FLOW_MAKE),$(filter-out TOP_%,$(MAKEOVERRIDES)),$(1),$(2))
 
@@ -57,6 +60,9 @@ $(TOP_STAMPS)/route.sha256: FORCE
 
 $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
+
+$(TOP_STAMPS)/eco.sha256: FORCE
+	@$(call top_hash,$(TOP_HOOKS)/eco.tcl,$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/gds.sha256: FORCE
 	@$(call top_hash,$(TILE_VIEWS)/iso_tile.gds)
@@ -92,13 +98,18 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/gds.sha256
-	$(TOP_FLOW_MAKE) do-finish do-gds
+# The last misses are repaired on the routed database, and the result is
+# finished and streamed out in the variant eco
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route.odb $(TOP_STAMPS)/gds.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 $(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl $(TOP_HOOKS)/picture.py
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-groute top-cts top-grt top-route top-gds top-picture
+.PHONY: top-synth top-floorplan top-gpl top-place top-groute top-cts top-grt top-route top-eco top-gds top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -107,7 +118,8 @@ top-groute: $(TOP_RESULTS)/3_groute.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-gds: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_FINAL)/5_route.odb
+top-gds: $(TOP_FINAL)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
 
 # Timing views and abstract of the finished top, one corner a session: with
@@ -118,15 +130,15 @@ TOP_VIEW_CORNERS = slow typ fast
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/iso_engine.lef
 
-$(TOP_VIEWS)/iso_engine.lef: $(TOP_RESULTS)/6_final.gds
+$(TOP_VIEWS)/iso_engine.lef: $(TOP_FINAL)/6_final.gds
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(TOP_FLOW_MAKE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(TOP_FLOW_MAKE) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  cp $(TOP_RESULTS)/iso_engine_$$corner.lib $(TOP_VIEWS)/iso_engine_$$corner.lib || exit 1; \
+	  cp $(TOP_FINAL)/iso_engine_$$corner.lib $(TOP_VIEWS)/iso_engine_$$corner.lib || exit 1; \
 	done
-	cp $(TOP_RESULTS)/iso_engine.lef $(TOP_VIEWS)/iso_engine.lef
+	cp $(TOP_FINAL)/iso_engine.lef $(TOP_VIEWS)/iso_engine.lef
 
 # Hand-off to chip integration: layout, abstract, timing views, netlist,
 # parasitics and the constraints of each mode
@@ -136,10 +148,10 @@ HANDOFF = $(BUILD)/handoff/iso_engine
 handoff: $(TOP_VIEWS)/iso_engine.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/iso_engine.gds
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/iso_engine.gds
 	cp $(TOP_VIEWS)/iso_engine.lef $(TOP_VIEWS)/iso_engine_*.lib $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/iso_engine.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/iso_engine.spef
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/iso_engine.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/iso_engine.spef
 	cp $(ROOT)/constraints/iso_engine.sdc $(ROOT)/constraints/iso_engine_func.sdc \
 	  $(ROOT)/constraints/iso_engine_shift.sdc $(HANDOFF)/
 	cp $(TILE_VIEWS)/iso_tile.gds $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_*.lib $(HANDOFF)/

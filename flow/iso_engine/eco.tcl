@@ -1,0 +1,84 @@
+# Timing ECO on the routed top, run in the flow variant eco
+#
+# The base run's routed database is repaired for the last setup, hold, slew
+# and capacitance misses on its own extracted parasitics. Only the nets whose
+# pins changed or moved lose their wires and are routed again, so the rest of
+# the layout stays as it was.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/5_route.odb ../base/5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Pins of every signal net, with their places, to find what the repair touched
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# Extracted parasitics, read back so that both corners get them
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+extracted_timing 5_4_eco_before
+
+set before [net_pins $block]
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Wires of the nets that changed
+set after [net_pins $block]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets rerouted"
+global_route -end_incremental
+
+# Routing, as the base run routes
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extracted_timing 5_4_eco_after
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
