@@ -36,6 +36,20 @@ proc channel_span {unit part} {
   }
 }
 
+# edge_x SIDE WIDTH: the x of the next buffer at the spine's edge on SIDE.
+# The buffers of one side are dealt round eight columns 8 um apart, because
+# stacked in one column they filled the edge to nearly 90% and left Metal2
+# there unroutable.
+set ::edge_count [dict create left 0 right 0]
+proc edge_x {side width} {
+  set column [expr {[dict get $::edge_count $side] % 8}]
+  dict incr ::edge_count $side
+  if {$side eq "left"} {
+    return [expr {$::spine_left + 2000 + $column * 8000}]
+  }
+  return [expr {$::spine_right - 2000 - $width - $column * 8000}]
+}
+
 # Port buffers of the tower bus and the candidates stand at the spine's edge,
 # level with their pins. Beside the SRAM rows there is no row to hold them,
 # and in the channels they would take the tracks that the banks need.
@@ -50,9 +64,9 @@ foreach bterm [$block getBTerms] {
       continue
     }
     if {[string match tower_* [$bterm getName]]} {
-      set x [expr {$::spine_left + 2000}]
+      set x [edge_x left [[$buffer getMaster] getWidth]]
     } else {
-      set x [expr {$::spine_right - 2000 - [[$buffer getMaster] getWidth]}]
+      set x [edge_x right [[$buffer getMaster] getWidth]]
     }
     $buffer setLocation $x $y
   }
@@ -69,11 +83,7 @@ proc spine_buffer {net loads unit part y} {
   if {$part ne "sram"} {
     set y [expr {max($bottom + 2000, min($top - 6000, $y))}]
   }
-  if {[dict get $parts column] eq "left"} {
-    set x [expr {$::spine_left + 2000}]
-  } else {
-    set x [expr {$::spine_right - 2000 - [$master getWidth]}]
-  }
+  set x [edge_x [dict get $parts column] [$master getWidth]]
   set name "unit_buffer_$::added"
   incr ::added
   set buffer [odb::dbInst_create $block $master $name]
