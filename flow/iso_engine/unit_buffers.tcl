@@ -36,18 +36,24 @@ proc channel_span {unit part} {
   }
 }
 
-# edge_x SIDE WIDTH: the x of the next buffer at the spine's edge on SIDE.
-# The buffers of one side are dealt round eight columns 8 um apart, because
+# edge_x SIDE WIDTH and edge_dy SIDE: the x of the next buffer at the
+# spine's edge on SIDE, and its offset in height. The buffers of one side are
+# dealt round twelve columns 9 um apart and six heights 10 um apart, because
 # stacked in one column they filled the edge to nearly 90% and left Metal2
 # there unroutable.
 set ::edge_count [dict create left 0 right 0]
 proc edge_x {side width} {
-  set column [expr {[dict get $::edge_count $side] % 8}]
-  dict incr ::edge_count $side
+  set column [expr {[dict get $::edge_count $side] % 12}]
   if {$side eq "left"} {
-    return [expr {$::spine_left + 2000 + $column * 8000}]
+    return [expr {$::spine_left + 2000 + $column * 9000}]
   }
-  return [expr {$::spine_right - 2000 - $width - $column * 8000}]
+  return [expr {$::spine_right - 2000 - $width - $column * 9000}]
+}
+
+proc edge_dy {side} {
+  set row [expr {[dict get $::edge_count $side] / 12 % 6}]
+  dict incr ::edge_count $side
+  return [expr {($row - 3) * 10000}]
 }
 
 # Port buffers of the tower bus and the candidates stand at the spine's edge,
@@ -63,12 +69,9 @@ foreach bterm [$block getBTerms] {
     if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
       continue
     }
-    if {[string match tower_* [$bterm getName]]} {
-      set x [edge_x left [[$buffer getMaster] getWidth]]
-    } else {
-      set x [edge_x right [[$buffer getMaster] getWidth]]
-    }
-    $buffer setLocation $x $y
+    set side [expr {[string match tower_* [$bterm getName]] ? "left" : "right"}]
+    set x [edge_x $side [[$buffer getMaster] getWidth]]
+    $buffer setLocation $x [expr {$y + [edge_dy $side]}]
   }
 }
 
@@ -80,10 +83,12 @@ proc spine_buffer {net loads unit part y} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set parts [dict get $::units $unit]
   lassign [channel_span $unit $part] bottom top
+  set side [dict get $parts column]
+  set x [edge_x $side [$master getWidth]]
+  set y [expr {$y + [edge_dy $side]}]
   if {$part ne "sram"} {
     set y [expr {max($bottom + 2000, min($top - 6000, $y))}]
   }
-  set x [edge_x [dict get $parts column] [$master getWidth]]
   set name "unit_buffer_$::added"
   incr ::added
   set buffer [odb::dbInst_create $block $master $name]
