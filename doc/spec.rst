@@ -257,7 +257,9 @@ T, the stages at six lanes are:
 At four lanes each position stage takes three edges (windows at T+2 to T+4), and ``best_valid``
 is driven from the register loaded at T+6. ``best_valid`` is a one-cycle pulse, and the ``best_``
 outputs hold their value until the next pulse. An event whose row 19 never arrives produces no
-``best_valid``, and the next ``row_first`` starts afresh.
+``best_valid``, and the next ``row_first`` starts afresh. After row 19 the tile takes no row until
+the next ``row_first``. A ``row_valid`` without ``row_first`` in that time is ignored, so it
+changes no ``best_`` output and gives no ``best_valid`` pulse.
 
 Merge and output
 ================

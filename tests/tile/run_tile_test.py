@@ -260,6 +260,19 @@ def build_traffic(rng, lanes, events):
             traffic.reset(rng.randint(1, 3))
         else:
             traffic.event(rows, tile, threshold, ratio, wild_settings=rng.random() < 0.2)
+
+    # Directed end: rows without row_first after an event's row 19
+    # Forty late rows are more than the 32 that a 5-bit row count needs to come round to row 19
+    # again, so a tile that kept counting would give an extra best_valid.
+    for late_rows, tight in ((1, True), (40, False)):
+        traffic.tight = tight
+        traffic.event(event_sparse(rng), rng.randrange(6), 16, 4)
+        for _ in range(late_rows):
+            traffic.row(False, rng.getrandbits(128), 1, 63)
+    traffic.tight = True
+    rows, threshold, ratio = make_event(rng)
+    traffic.event(rows, rng.randrange(6), threshold, ratio)
+    traffic.tight = False
     return traffic.lines, traffic.finish()
 
 
