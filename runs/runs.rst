@@ -120,3 +120,63 @@ that measures them.
      -
      - 64% with macros
      - top_placement.rst
+   * - top-place-11
+     - iso_engine
+     - placement with setup repair
+     - -0.16
+     - -0.43
+     -
+     -
+     -
+     -
+     - top_route.rst
+   * - top-route-1
+     - iso_engine
+     - detailed routing, stopped (not converging)
+     - -0.58 at global route (-0.01 placed)
+     - -2.46
+     - -0.06 (fast, global route)
+     - none
+     - 25,594 after three passes
+     - 535,322 standard cells (65% with macros)
+     - top_route.rst
+   * - top-route-2
+     - iso_engine
+     - global route, failed
+     - -0.12 after the tree
+     - -2.53
+     -
+     - 41
+     -
+     -
+     - top_route.rst
+   * - top-route-3
+     - iso_engine
+     - global route, stopped
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - top_route.rst
+   * - top-route-4
+     - iso_engine
+     - detailed routing, first pass
+     - 0.00 placed
+     - 0.00 placed
+     -
+     - none
+     - 47,211 after the first pass
+     -
+     - top_route.rst
+   * - top-route-5
+     - iso_engine
+     - global route
+     - -0.05 placed, -0.21 after the tree
+     -
+     - -0.20 (fast, SRAM data pins)
+     - none
+     -
+     -
+     - top_route.rst

@@ -1,0 +1,100 @@
+Top from placement towards GDS (top-place-11, top-route-1 to top-route-5)
+=========================================================================
+
+These runs follow top-place-10 (placed WNS -8.35 ns). All are at 7.14 ns at
+the slow corner with 5% derates and 0.21 ns setup uncertainty, on the routed
+tile's views.
+
+Placed timing
+-------------
+
+The merge's last three stages became a three-list rank merge: one stage of
+192 ET comparisons between the three lists of eight, then one stage that
+reads each entry's place from those thermometer codes and selects the best
+eight, which the output sends one per cycle. The sequencer now works out its
+next state for each kind of bus cycle (no beat, a beat within an event, a
+first beat) and lets ``tower_valid`` and ``tower_first`` select one, so the
+bus reaches its registers through a single mux. The flow's SDC no longer
+times paths from ``test_mode`` and keeps only the hold of paths from
+``scan_en``, since sign-off holds both by case analysis. Latency stays 22
+cycles and the interval 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS (ns)
+     - Placed TNS (ns)
+   * - top-place-10
+     - (before)
+     - -8.35
+     - -6,883
+   * - top-place-11
+     - rank merge, per-kind sequencer, setup repair after placement
+     - -0.16
+     - -0.43
+   * - top-route-1
+     - and ``scan_en`` and ``test_mode`` exceptions in the flow's SDC
+     - -0.01
+     - -0.01
+
+The last placed path of top-route-1 is the bus into a bank's command
+register, which the plan fixes at one cycle::
+
+    PATH -0.01 logic 3 buffers 5 cell 2.69 wire 3.88 arrival 6.57 | tower_valid -> u_bank_1/command_addr[5]
+
+The merge grew from 6,696 to 11,458 cells (25,742 for the top's own logic).
+
+Clock tree and global route (top-route-1)
+-----------------------------------------
+
+The tree gives the clk flops 1.24 to 3.42 ns of insertion; after the repair
+on the built tree setup is +0.08 ns and hold +0.05 ns (346 hold buffers).
+
+With the wide-spacing rule on every level of the tree and a flat 0.3 derate,
+global route overflowed at 2,368 places around the spine ends of the SRAM
+rows and did not converge. With the rule on the root and trunk only and
+derates of 0.30, 0.20, 0.15 and 0.10 on Metal2 to Metal5 (over the SRAM rows
+Metal5 alone carries the bus and bank nets), it ended with no overflow at 30%
+usage. After its repair setup was +0.05 ns and hold +0.036 ns. The antenna
+diodes (1,471 beside the tiles' edges before routing, 722 from repair) left
+setup at -0.58 ns on a bus input buffer driving 0.5 pF and hold at -0.06 ns
+on SRAM data pins, both for the ECO stage.
+
+Detailed routing did not converge: 43,451 violations after the first pass,
+26,684 and 25,594 after the next two, about 14,000 of them Metal2 shorts.
+The cells in 50 um bins reached 80-88% at the spine's edges, where the unit
+and port buffers all stood in one column, although the spine as a whole is a
+quarter full. The run was stopped after 50 minutes of detailed routing.
+
+Spreading (top-route-2 to top-route-5)
+--------------------------------------
+
+top-route-2 placed at a density of 0.45 with Metal2 derated 0.45: the edge
+bins stayed at 75-83%, because the buffers are placed by script, and global
+route ended with an overflow of 41 (Metal5 22, Metal2 9, Metal3 9) beside the
+left column's SRAM rows. top-route-3 (Metal3 0.15, Metal5 0.05) was stopped
+in global route. The fix is in the buffers' placement: they are now dealt
+round eight columns 8 um apart at each spine edge.
+
+The first spread (eight columns, top-route-4's first attempt) still left 86%
+bins, because consecutive buffers of one channel share its height. The
+buffers are now dealt round twelve columns 9 um apart and six heights 10 um
+apart.
+
+top-route-4 (density 0.60, buffers spread, derates of top-route-1) places at
+0.00 ns and routes globally without overflow, but the edge bins still reach
+80-90%: the merge's own cells now fill the band beside the buffers. Its
+first detailed-routing pass ends with 47,211 violations (17,055 Metal2
+shorts), no better than top-route-1. top-route-5 adds cell padding (two sites
+each side in global placement, one in legalisation) and also routes globally
+without overflow; its hold repair at global route stays at -0.20 ns on
+u_bank_5's SRAM data pins at the fast corner.
+
+What this shows: the Metal2 shorts do not follow the bins' fill, so their
+cause is still open. The detailed router writes its violation report only at
+its fifth pass and at the end, and neither run reached it in this session.
+The places to read first are the SRAM and tile pins, the antenna diodes
+beside the tiles' inputs (a row along each tile's pin edge) and at the gates that the tiles drive and the
+TopMetal1 straps' via stacks through Metal2.
