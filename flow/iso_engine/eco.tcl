@@ -71,8 +71,7 @@ puts "ECO: $changed nets rerouted"
 global_route -end_incremental
 
 # Routing, as the base run routes
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 check_antennas
 
 filler_placement $::env(FILL_CELLS)
