@@ -162,12 +162,12 @@ that measures them.
      - top_route.rst
    * - top-route-4
      - iso_engine
-     - detailed routing, first pass
+     - detailed routing, three passes
      - 0.00 placed
      - 0.00 placed
      -
      - none
-     - 47,211 after the first pass
+     - 27,965 after three passes (47,211 after the first)
      -
      - top_route.rst
    * - top-route-5

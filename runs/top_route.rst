@@ -87,14 +87,25 @@ top-route-4 (density 0.60, buffers spread, derates of top-route-1) places at
 0.00 ns and routes globally without overflow, but the edge bins still reach
 80-90%: the merge's own cells now fill the band beside the buffers. Its
 first detailed-routing pass ends with 47,211 violations (17,055 Metal2
-shorts), no better than top-route-1. top-route-5 adds cell padding (two sites
+shorts), no better than top-route-1, and 27,965 after its third pass. top-route-5 adds cell padding (two sites
 each side in global placement, one in legalisation) and also routes globally
 without overflow; its hold repair at global route stays at -0.20 ns on
 u_bank_5's SRAM data pins at the fast corner.
 
-What this shows: the Metal2 shorts do not follow the bins' fill, so their
-cause is still open. The detailed router writes its violation report only at
-its fifth pass and at the end, and neither run reached it in this session.
-The places to read first are the SRAM and tile pins, the antenna diodes
-beside the tiles' inputs (a row along each tile's pin edge) and at the gates that the tiles drive and the
-TopMetal1 straps' via stacks through Metal2.
+What this shows. A separate run of the detailed router on top-route-4's
+global route, stopped after two passes so that it wrote its violation
+report, gives 17,501 violations, 14,363 of them on Metal2, and 12,278 of
+those involve a net of the merge. They lie at x 1,100 to 1,400 um and y 900
+to 1,400 um, where the merge sits in the middle of the spine::
+
+    violation type: Short  on Layer Metal2  (7,569)
+    violation type: Metal Spacing  on Layer Metal2  (6,787)
+    100 um bins with most Metal2 shorts: (1,200, 1,200) 567, (1,200, 1,300) 393, (1,300, 1,100) 386
+
+The rank merge's selection (eight ranks, each an OR over up to 24 entries of
+24 bits) and its 192 comparators are wired densely, and the placer packs its
+11,458 cells into clumps (the green clusters in the picture). Global route
+does not see it, because the merge's wires are short and cross few of its
+tiles' edges. The next step is to give the merge room: a fence or padding
+for its cells alone, so that its pin density falls, and a detailed-routing
+run judged on that region first.
