@@ -66,3 +66,9 @@ followed on the same database wrote runs/signoff.csv and ended in
 SIGNOFF PASS iso_tile (27 checks passed; frozen, macros, rebuilt, levels,
 goals and faults have nothing to judge at this level). Not run: the DRC
 density rules, which the configuration leaves off.
+
+The same database was signed off again after the top's RTL changed (the
+tile is tested where it stands in the top's bench), with the rank merge and
+the per-kind sequencer in the bench's top: SIGNOFF PASS iso_tile, 28 checks
+passed, the record check matching runs/signoff.csv (setup +0.186 ns slow,
+hold +0.040 ns fast, 8.21 mW, latency 22, interval 40).
