@@ -162,12 +162,12 @@ that measures them.
      - top_route.rst
    * - top-route-4
      - iso_engine
-     - detailed routing, three passes
+     - detailed routing, six passes, ended with the session
      - 0.00 placed
      - 0.00 placed
      -
      - none
-     - 27,965 after three passes (47,211 after the first)
+     - 3,580 after six passes (47,211 after the first), not finished
      -
      - top_route.rst
    * - top-route-5

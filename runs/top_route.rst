@@ -87,7 +87,9 @@ top-route-4 (density 0.60, buffers spread, derates of top-route-1) places at
 0.00 ns and routes globally without overflow, but the edge bins still reach
 80-90%: the merge's own cells now fill the band beside the buffers. Its
 first detailed-routing pass ends with 47,211 violations (17,055 Metal2
-shorts), no better than top-route-1, and 27,965 after its third pass. top-route-5 adds cell padding (two sites
+shorts), no better than top-route-1. Unlike top-route-1 it ran on: 28,816, 27,965, 9,577, 4,903 and 3,580
+after the second to sixth passes, and it ended with the session before it
+finished. top-route-5 adds cell padding (two sites
 each side in global placement, one in legalisation) and also routes globally
 without overflow; its hold repair at global route stays at -0.20 ns on
 u_bank_5's SRAM data pins at the fast corner.

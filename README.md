@@ -34,7 +34,7 @@ detailed routing has not converged yet, so it has no GDS or full sign-off run (s
 | Top setup slack, placed, slow corner | within 5% of 7.14 ns (-0.36 ns) | -0.01 ns (TNS -0.01 ns) | top-route-1 |
 | Top setup and hold after the clock tree | | +0.08 ns, +0.05 ns (repair margins 0.1 and 0.05 ns) | top-route-1 |
 | Top global-route overflow | none | none (30% of the derated tracks in use) | top-route-1 |
-| Top detailed routing | no violations | not converged (27,965 violations after three passes, 85% of the Metal2 ones on merge nets) | top-route-4 |
+| Top detailed routing | no violations | not finished (3,580 violations after six passes, from 47,211; most Metal2 ones on merge nets) | top-route-4 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | not measured on a routed top (top flops 1.24 to 3.42 ns after the tree, tile flops 1.08 to 1.48 ns behind the tile's pin) | top-route-1, flat timing of the tile |
 | Idle power | at most 15% of full load | 2.40% on the placed top (no tree, estimated wires); not measured on a routed top | `make idle-power`, development run |
 | Top static IR drop | at most 1.0% | not measured | |
@@ -106,9 +106,10 @@ and the top through placement within 5% of the period (-0.01 ns), its clock tree
 route without overflow. The top's early sign-off run and its flow through placement are in CI.
 
 Open, each with its reason in `signoff/pending`:
-- the top's detailed routing has not converged (47,211 violations after the first pass of
-  top-route-4 and 27,965 after the third, most of them Metal2 shorts among the merge's densely
-  placed cells in the middle of the spine; see `runs/top_route.rst`), so the top has no timing ECO, GDS or full sign-off run, RTL freeze is
+- the top's detailed routing has not finished: in top-route-4 the violations fell from 47,211
+  after the first pass to 27,965 after the third and 3,580 after the sixth, most of them Metal2
+  shorts among the merge's densely placed cells in the middle of the spine, and the run ended
+  with the session (see `runs/top_route.rst`), so the top has no timing ECO, GDS or full sign-off run, RTL freeze is
   not declared and the outline (2,336.04 um square) is not fixed;
 - the checks of our own are written and each is seen to fail on a bad input (`make
   flat-timing-fails`, `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`,
