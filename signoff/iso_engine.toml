@@ -6,11 +6,12 @@ patience = 6
 [vars]
 design_json = "design.json"
 results = "build/iso_engine/results/ihp-sg13g2/iso_engine/eco"
+synthesis = "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 tile_views = "views/iso_tile"
 tile_gds = "build/iso_tile/views/iso_tile.gds"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

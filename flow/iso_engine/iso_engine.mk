@@ -122,6 +122,14 @@ top-eco: $(TOP_FINAL)/5_route.odb
 top-gds: $(TOP_FINAL)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
 
+# Small picture of the routed top for runs/, shrunk from the flow's own render
+.PHONY: top-routed-picture
+top-routed-picture: $(ROOT)/runs/iso_engine_routed.png
+
+$(ROOT)/runs/iso_engine_routed.png: $(TOP_FINAL)/6_final.gds
+	convert $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/eco/final_all.webp.png \
+	  -resize 800x -colors 48 -strip $@
+
 # Timing views and abstract of the finished top, one corner a session: with
 # several corners loaded, the fast view would get the slow clock-to-output.
 TOP_VIEWS = $(TOP_WORK)/views
