@@ -28,7 +28,8 @@ ci:
 	  top-flow '$(MAKE) top-place TOP_WORK=$(BUILD)/ci/top' \
 	  top-early 'signoff run signoff/iso_engine.toml --early $(TOP_CI_DB) --out build/ci/top_early' \
 	  four-state '$(MAKE) four-state four-state-fails' \
-	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails'
+	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails' \
+	  strict-antenna-cases '$(MAKE) strict-antenna-fails'
 
 # Full sign-off: every level rebuilt to GDS from its committed inputs, the
 # sign-off command on each, then the checks of our own. Each step's log is
@@ -47,6 +48,7 @@ signoff:
 	  scan-flush '$(MAKE) scan-flush scan-flush-top' \
 	  idle-power '$(MAKE) idle-power' \
 	  topmetal2 '$(MAKE) topmetal2-spacing' \
+	  strict-antenna '$(MAKE) strict-antenna' \
 	  four-state '$(MAKE) four-state'
 
 # Checks of our own
@@ -115,6 +117,32 @@ topmetal2-spacing-fails:
 	  $(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_CASES)/$$name.gds --top $$name --expect-topmetal2; \
 	  test $$? -eq 1 || exit 1; \
 	done
+
+# Antennas on the tile's and the top's final GDS, with a diode counted only
+# from the metal that joins it. Both levels run even when the first fails.
+.PHONY: strict-antenna strict-antenna-fails
+STRICT_ANTENNA = $(BUILD)/strict_antenna
+strict-antenna:
+	status=0; \
+	scripts/strict_antenna.sh $(TILE_RESULTS)/6_final.gds iso_tile $(STRICT_ANTENNA)/iso_tile || status=1; \
+	scripts/strict_antenna.sh $(TOP_FINAL)/6_final.gds iso_engine $(STRICT_ANTENNA)/iso_engine || status=1; \
+	exit $$status
+
+# The check must pass a short wire and a diode on Metal1, fail a long wire
+# without a diode (also one within 220 and one with its diode on Metal2) and
+# stop on a missing layout
+ANTENNA_CASES = $(BUILD)/antenna_cases
+strict-antenna-fails:
+	$${PYTHON_EXE:-/opt/eda/bin/python3} tests/cases/make_antenna_cases.py --out $(ANTENNA_CASES)
+	for name in ant_pass_short ant_pass_diode; do \
+	  scripts/strict_antenna.sh $(ANTENNA_CASES)/$$name.gds $$name $(ANTENNA_CASES)/$$name || exit 1; \
+	done
+	for name in ant_fail_wire ant_fail_tolerance ant_fail_upper_diode; do \
+	  scripts/strict_antenna.sh $(ANTENNA_CASES)/$$name.gds $$name $(ANTENNA_CASES)/$$name; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	scripts/strict_antenna.sh $(ANTENNA_CASES)/ant_missing.gds ant_missing $(ANTENNA_CASES)/ant_missing; \
+	test $$? -eq 2
 
 four-state:
 	scripts/four_state_reset.sh
