@@ -142,8 +142,14 @@ example, at four lanes the writer uses every second cycle of a back-to-back even
 take a row every third cycle, so some fetches fall on write cycles. Each such fetch moves to the
 next free cycle, and the read register still holds the next row in time.
 
-When an event is dropped, the rows that were already fetched still go to the tiles. They can
-never include row 19, and the next ``row_first`` restarts the tiles, so they produce no candidates.
+When an event is dropped at six lanes, the rows that were already fetched still go to the tiles.
+They can never include row 19, and the next ``row_first`` restarts the tiles, so they produce no
+candidates. At four lanes the reader has no spare cycle, and such a row would delay the next
+event's row 0 by one row period. In the cycle after the drop, the sequencer therefore discards the
+dropped event's rows that stand in the command, capture and read register stages (the rows of its
+slot below the row the reader had reached) and gives back their 3 cycles each of pacing. Rows 17
+to 19 of the previous event in that slot are kept, since they can still be in flight only while
+the dropped event has fetched its first rows at most.
 
 Seed rule
 =========
@@ -339,12 +345,10 @@ list needs one cycle more (T+6). The latency is then at most 22 + 19 + 1 = 42 cy
 four-lane limit. Beat gaps inside an event only shorten the four-lane latency, because the reader
 catches up.
 
-Two cases at four lanes lie outside that bound. When events arrive faster than one every 60
+One case at four lanes lies outside that bound. When events arrive faster than one every 60
 cycles, each one waits for the rows of the one before, and the latency grows with the backlog
-until an event overruns. The event that follows a dropped partial event can come out 43 cycles
-after its last beat, one over the limit, because the dropped event's rows that were already
-fetched go to the tiles first. This is a known miss of the four-lane build. Events that come no
-faster than one every 60 cycles and do not follow a dropped event meet 42.
+until an event overruns. Events that come no faster than one every 60 cycles meet 42, also right
+behind a dropped partial event (the ``framing`` run of the four-lane test).
 
 The input limits the rate to one event every 40 cycles at six lanes, and the tiles to one every 60
 at four lanes. Both are within the required one event every 63 cycles. At six lanes an overrun

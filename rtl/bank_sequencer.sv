@@ -42,6 +42,9 @@ module bank_sequencer #(
   // Merge clock through the edge that clears cand_valid, with one edge to spare
   localparam logic [4:0] MERGE_HOLD = 5'(LIST_DELAY + 14);
   localparam logic [4:0] LAST_ROW = 5'd19;
+  // At six lanes the reader keeps pace with the writer, so a dropped event's rows in flight cost
+  // no latency and go to the tiles as before
+  localparam bit DROP_FLUSH = ROW_PERIOD > 2;
 
   logic       skip;
   logic       last_row;
@@ -142,12 +145,25 @@ module bank_sequencer #(
 
     // give_wait counts down to the cycle in which the newest fetched row goes to the tiles. A new
     // fetch lands in the read register three cycles after its request, so it may be requested
-    // when that row leaves within two cycles.
-    always_comb begin
-      if (grant) begin
-        give_wait_next = (give_wait + 3'(ROW_PERIOD) > 3'd3) ? give_wait + 3'(ROW_PERIOD) - 3'd1 : 3'd2;
-      end else begin
-        give_wait_next = (give_wait == 3'd0) ? 3'd0 : give_wait - 3'd1;
+    // when that row leaves within two cycles. After a drop the count goes on from the value
+    // left once the dropped rows are given back.
+    if (DROP_FLUSH) begin : g_wait
+      always_comb begin
+        if (grant) begin
+          give_wait_next = (g_drop_flush.give_wait_kept + 3'(ROW_PERIOD) > 3'd3) ?
+                           g_drop_flush.give_wait_kept + 3'(ROW_PERIOD) - 3'd1 : 3'd2;
+        end else begin
+          give_wait_next = (g_drop_flush.give_wait_kept == 3'd0) ? 3'd0 :
+                           g_drop_flush.give_wait_kept - 3'd1;
+        end
+      end
+    end else begin : g_wait
+      always_comb begin
+        if (grant) begin
+          give_wait_next = (give_wait + 3'(ROW_PERIOD) > 3'd3) ? give_wait + 3'(ROW_PERIOD) - 3'd1 : 3'd2;
+        end else begin
+          give_wait_next = (give_wait == 3'd0) ? 3'd0 : give_wait - 3'd1;
+        end
       end
     end
 
@@ -163,8 +179,59 @@ module bank_sequencer #(
   assign {busy_next, grant, read_slot_next, read_row_next, fetch_address_next, give_wait_next,
           fetch_request_next, bank_gate_next} = kind_next[kind];
 
+  // Rows of a dropped event in flight
+  // The reader has no spare cycle at four lanes, so in the cycle after a drop the rows of the
+  // dropped event in the command, capture and read register stages are discarded and their
+  // pacing is given back, to avoid holding up the next event's row 0. They are the rows of its
+  // slot below the row the reader had reached. The previous event of that slot can still have
+  // rows 17 to 19 in flight, but only while the dropped event has fetched no more than its
+  // first rows.
+  if (DROP_FLUSH) begin : g_drop_flush
+    logic       drop_flush;
+    logic [1:0] drop_slot;
+    logic [4:0] drop_row;
+    logic       command_drop;
+    logic       capture_drop;
+    logic       capture_dropped;
+    logic       present_drop;
+    logic [1:0] rows_dropped;
+    logic [3:0] wait_returned;
+    logic [2:0] give_wait_kept;
+
+    assign command_drop = drop_flush && read_command &&
+                          (command_slot == drop_slot) && (command_row < drop_row);
+    assign capture_drop = drop_flush && read_capture &&
+                          (capture_slot == drop_slot) && (capture_row < drop_row);
+    assign present_drop = drop_flush && row_present && !row_valid &&
+                          (present_slot == drop_slot) && (present_row < drop_row);
+
+    assign rows_dropped   = 2'(command_drop) + 2'(capture_drop) + 2'(present_drop);
+    assign wait_returned  = 4'(rows_dropped) * 4'(ROW_PERIOD);
+    assign give_wait_kept = ({1'b0, give_wait} > wait_returned) ?
+                            3'({1'b0, give_wait} - wait_returned) : 3'd0;
+
+    assign row_present_next = (row_present && !row_valid && !present_drop) ||
+                              (read_capture && !capture_drop && !capture_dropped);
+
+    // The dropped event is the open one, in the framer's write slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_flush      <= 1'b0;
+        drop_slot       <= 2'd0;
+        drop_row        <= 5'd0;
+        capture_dropped <= 1'b0;
+      end else begin
+        drop_flush      <= case_event_drop[kind] && (read_slot == write_slot);
+        drop_slot       <= write_slot;
+        drop_row        <= read_row_next;
+        capture_dropped <= command_drop;
+      end
+    end
+  end else begin : g_drop_kept
+    assign row_present_next = (row_present && !row_valid) || read_capture;
+  end
+
   // Read register occupancy and the row handed to the tiles
-  assign row_present_next  = (row_present && !row_valid) || read_capture;
   assign present_slot_next = read_capture ? capture_slot : present_slot;
   assign present_row_next  = read_capture ? capture_row : present_row;
   assign row_valid_next    = row_present_next && !row_valid && (row_gap >= 2'(ROW_PERIOD - 1));

@@ -1,12 +1,13 @@
 #!/bin/bash
-# Four-lane build of iso_engine: the workload and back_to_back runs against the latency limit of 42
+# Four-lane build of iso_engine: the workload, back_to_back and framing runs against the latency limit of 42
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/four_lanes
 mkdir -p "$out"
 
-# The design at SEED_LANES = 4, with only the two runs
+# The design at SEED_LANES = 4, with only these three runs. Framing drops partial events, and the
+# event right behind each one must still meet the latency limit.
 python3 - "$out/design.json" <<'EOF'
 import json
 import sys
@@ -15,7 +16,7 @@ design = json.load(open("design.json"))
 design["defines"] = design.get("defines") or []
 design["defines"].append("ISO_SEED_LANES=4")
 design["bench"]["defines"] = (design["bench"].get("defines") or []) + ["ISO_SEED_LANES=4"]
-design["bench"]["plusargs"] = ["+test=workload", "+test=back_to_back"]
+design["bench"]["plusargs"] = ["+test=workload", "+test=back_to_back", "+test=framing"]
 json.dump(design, open(sys.argv[1], "w"), indent=2)
 EOF
 
@@ -38,8 +39,8 @@ bench = report.get("checks", {}).get("bench", {})
 for item in bench.get("items", []):
     if item["name"].startswith("run/"):
         results.append((item["status"] == "pass", item["name"], item.get("text", "")))
-if len(results) != 2:
-    results.append((False, "runs", f"{len(results)} bench runs reported, expected 2"))
+if len(results) != 3:
+    results.append((False, "runs", f"{len(results)} bench runs reported, expected 3"))
 
 figures = report.get("figures", {})
 lanes = figures.get("bench_seed_positions")

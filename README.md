@@ -115,8 +115,7 @@ Open, each with its reason in `signoff/pending`:
   flat-timing-fails`, `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`,
   `topmetal2-spacing-fails`, `four-state-fails`), but flat timing, insertion delay, idle power,
   the top's scan flush and TopMetal2 spacing wait for the top's final layout; neither level's SDC
-  limits clock-path slew, so no clock-pin slew measurement is due;
-- at four lanes, the event after a dropped partial event comes out after 43 cycles, one over 42.
+  limits clock-path slew, so no clock-pin slew measurement is due.
 
 Known weaknesses that pass their bars: two of the top's drawn mutants survive the bench. One holds
 the bank gate enable open, which only costs power and shows at no port. The other lets a tile take
