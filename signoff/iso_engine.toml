@@ -38,6 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan flops are swapped and stitched in front of the tile chains after synthesis"
 
+# The kit's main DRC rules, as a release run takes them at this size. With the
+# extra rules a check of the whole die takes over an hour.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 
