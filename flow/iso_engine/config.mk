@@ -62,7 +62,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/unit_buffers.tcl
-export PLACE_DENSITY = 0.60
+# At 0.60 global placement packed the merge into clumps in the spine's middle
+# (0.27 signal pins per um2 in its densest 50 um bins), where detailed routing
+# stalled on Metal2. At 0.50 the merge fills the whole spine (0.11).
+export PLACE_DENSITY = 0.50
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
