@@ -33,10 +33,45 @@ gds = "$tile_gds"
 lib = { slow = "$tile_views/iso_tile_slow.lib", typical = "$tile_views/iso_tile_typ.lib", fast = "$tile_views/iso_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "iso_tile/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own scan flops are swapped and stitched in front of the tile chains after synthesis"
+reason = "the top's own scan flops are swapped and stitched in front of the tile chains after synthesis, so each tile's scan input moves from its tie to the end of a top chain; the tile reads it only with scan_en high"
+
+# Clock-domain crossings: the register port's handshake and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.stage_first", "u_reset_clk.stage_last"]
+reason = "clk domain reset, asserted at once and released through a two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["sc_rst_n"]
+to = ["u_reset_sc.stage_first", "u_reset_sc.stage_last"]
+reason = "sc_clk domain reset, asserted at once and released through a two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_clk.stage_last"]
+to = ["u_reg_port.u_sync_clk_ready.stage_first", "u_reg_port.u_sync_clk_ready.q"]
+reason = "the clk domain's reset clears the port's ready flag on the sc_clk side at once, and the flag returns two sc_clk edges after the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level"]
+reason = "the register port's four-phase handshake: each level crosses through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "held in sc_clk registers from the request until the acknowledge, and taken in clk only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held in clk registers while the acknowledge level is high, and taken in sc_clk only after the synchronised acknowledge"
 
 # The kit's main DRC rules, as a release run takes them at this size. With the
 # extra rules a check of the whole die takes over an hour.
