@@ -111,3 +111,109 @@ does not see it, because the merge's wires are short and cross few of its
 tiles' edges. The next step is to give the merge room: a fence or padding
 for its cells alone, so that its pin density falls, and a detailed-routing
 run judged on that region first.
+
+Detailed routing run out (top-route-6)
+--------------------------------------
+
+top-route-6 is top-route-4's global route, routed again from its saved
+database at eight threads. The passes repeat top-route-4's exactly up to the
+sixth and then go on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 3
+     - 4
+     - 6
+     - 7
+     - 9
+     - 11
+     - 12
+     - 13
+   * - Violations
+     - 47,211
+     - 27,965
+     - 9,577
+     - 3,580
+     - 2,507
+     - 1,679
+     - 847
+     - 611
+     - 566
+   * - Minutes
+     - 14
+     - 13
+     - 15
+     - 6
+     - 6
+     - 9
+     - 16
+     - 19
+     - 47
+
+The thirteenth pass took 47 minutes for 45 violations, most of it on one
+thread, so the run was stopped after three hours. The router's report after
+the eleventh pass places 765 of its 847 violations in the square from 1,100
+to 1,400 um in x and y, and 832 of them involve a merge net::
+
+    violation type: Short  (480)    violation type: Metal Spacing  (366)
+    100 um bins: (1,200, 1,200) 164, (1,200, 1,300) 143, (1,300, 1,100) 142, (1,100, 1,300) 133
+
+Merge density (top-route-7)
+---------------------------
+
+The merge's clumps come from global placement. At a target density of 0.60
+it packs the merge into the middle of the spine and leaves the spine's top
+quarter, between tiles 0 and 5, empty. We placed the top at three densities
+and counted, in 50 um bins of the spine's interior (x 1,000 to 1,350 um), the
+cell area and the signal pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Placed WNS (ns)
+     - Densest bin
+     - Bins over 60%
+     - Pins per um2, densest bin
+     - Merge from y (um)
+     - to y (um)
+   * - 0.60 (top-route-4)
+     - 0.00
+     - 75%
+     - 22
+     - 0.27
+     - 558
+     - 1,760
+   * - 0.45
+     - -0.03
+     - 66%
+     - 2
+     - 0.20
+     - 474
+     - 1,941
+   * - 0.50
+     - -0.01
+     - 65%
+     - 2
+     - 0.11
+     - 312
+     - 2,262
+
+The merge's extent is the 2nd to 98th percentile of its cells. At 0.50 the
+merge fills the whole spine evenly (the picture of the placed top), so the
+flow now places at 0.50. top-route-7 is that flow: placed at -0.01 ns, and its
+global route ends with no overflow at 36% of the derated tracks (44% on
+Metal2).
+
+First full sign-off of the top (top-route-6b)
+---------------------------------------------
+
+To run the top's sign-off once before a clean route exists, top-route-6b
+takes top-route-4's global route through only two detailed-routing passes
+(28,816 violations), with no antenna repair after routing and no timing ECO,
+and finishes it to GDS. It is a development layout, not the flow's result.
+Its sign-off run is described in ``top_signoff.rst``, and its layout is in
+``iso_engine_routed.png``, where the router's markers cover the merge.

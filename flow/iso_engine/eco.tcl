@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Unloaded test-enable gate
+# The scan swap adds an OR of scan_en and test_mode for clock gates whose test
+# enable is tied, but the top's gates take theirs in the RTL, so the OR drives
+# a net with no load, which has no parasitics.
+set either [$block findInst clock_gate_test_enable_or]
+set either_net [$block findNet clock_gate_test_enable]
+if {$either ne "NULL" && $either_net ne "NULL" && [llength [$either_net getITerms]] == 1
+    && [llength [$either_net getBTerms]] == 0} {
+  odb::dbInst_destroy $either
+  odb::dbNet_destroy $either_net
+  puts "ECO: unloaded clock_gate_test_enable_or removed"
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
