@@ -1,6 +1,13 @@
 Runs
 ====
 
+The RTL is frozen at commit 0cf15a3, whose only change touches the
+four-lane build, so the six-lane netlist of every run from top-route-4 on is
+the frozen RTL's. The tile's sign-off run was repeated at the freeze (SIGNOFF
+PASS, 28 checks). The freeze fixes the outlines: the tile at 869.76 x 434.70 um
+(58.01% measured starting utilization, tile-place-1) and the top at
+2,336.04 um square (top-route-1).
+
 One row for each run that decided something. Slacks are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty. Runs that end
 before the clock tree use ideal clocks and placement-estimated parasitics.
@@ -177,6 +184,36 @@ that measures them.
      -
      - -0.20 (fast, SRAM data pins)
      - none
+     -
+     -
+     - top_route.rst
+   * - top-route-6
+     - iso_engine
+     - detailed routing of top-route-4's global route, stopped after 13 passes
+     -
+     -
+     -
+     - none
+     - 566 after 13 passes
+     -
+     - top_route.rst
+   * - top-route-6b
+     - iso_engine
+     - GDS after two routing passes (development layout), full sign-off run
+     - -2.178 (sign-off)
+     - -138
+     - -0.059 (fast)
+     - none
+     - 28,816 router violations; 5,406 DRC markers
+     - 559,204 (65.9% with macros)
+     - top_signoff.rst
+   * - top-route-7
+     - iso_engine
+     - global route (placement density 0.50)
+     - -0.01 placed
+     - -0.03 placed
+     -
+     - none (36% of derated tracks)
      -
      -
      - top_route.rst

@@ -1,0 +1,114 @@
+First sign-off run of the top (top-route-6b)
+============================================
+
+We ran the whole of ``signoff/iso_engine.toml`` on top-route-6b, a
+development layout: top-route-4's global route taken through only two
+detailed-routing passes (28,816 router violations left), with no antenna
+repair after routing and no timing ECO, then filled and streamed to GDS. The
+flow's own layout is top-route-7, which was not routed when this record was
+written. The run was made with the results and synthesis folders pointed at
+top-route-6b (``-D results=... -D synthesis=...``) and six jobs. It took
+about 17 minutes, DRC included (the kit's main rules, as a release takes
+them at this size).
+
+Verdict and checks
+------------------
+
+The run ends in SIGNOFF FAIL. Some of the failures were stale rows of the
+pending list, written before any full run, and the others fall in two
+groups: configuration gaps that the run found and that are now mended, and
+misses of the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on top-route-6b
+     - Cause
+   * - lock, design, bench, coverage, mutants
+     - pass (lines 100%, branches 99.6%, mutants 96.7%, control 95%)
+     -
+   * - size, structure, placement, macros, grid, power, ir, corners,
+       parasitics, sdc, constrained, exceptions, levels, goals
+     - pass
+     - static IR drop 0.26% (3.1 mV); power 73.6 mW, 55.4 mW of it in the SRAMs
+   * - crossings
+     - 813 crossings without an entry
+     - the top's configuration listed none; now listed, and the check passes
+       on the same netlist
+   * - equiv, rtl
+     - the tiles' scan inputs differ from synthesis
+     - scan stitching rewires them; now held with ``scan_en`` in functional
+       mode, and both checks pass on the same netlist
+   * - gatesim
+     - the synthesized netlist stops at start-up seed 3
+     - tile 3's ``best_valid_single`` assertion at 296 ns in every test; the
+       final netlist passes every test at every seed; cause under study
+   * - routing, drc, lvs, antenna
+     - 28,816 router violations, 5,406 DRC markers, 1,253 shorts, 88 antenna nets
+     - the unfinished routing
+   * - slack
+     - setup -2.18 ns, hold -0.059 ns (fast)
+     - merge paths detoured round the unfinished routing; no ECO
+   * - slack, shift mode
+     - -0.37 ns from ``rst_n`` to a tile's reset pin
+     - the reset bound of 7.14 ns; now one clock period of the mode
+   * - clocks
+     - clock slew 169 ps against 150 ps at the typical corner
+     - four of bank 3's read register flops
+   * - electrical
+     - 159 slew and 113 capacitance misses at the slow corner
+     - long nets, with no repair after routing
+   * - record
+     - no row
+     - no signed-off run yet
+
+Lines from the run::
+
+    FAIL  setup/func/slow_1p08V_125C: -2.1779 ns, u_merge/behind_23_45[0]$_DFF_P_/Q to u_merge/final_list[142]$_DFF_P_/D; 321 of 9124 endpoints miss
+    FAIL  hold/func/fast_1p32V_m40C: -0.059427 ns, u_framer/row_upper[114]$_DFF_P_/Q to u_merge/cand_phi[0]$_DFF_PN0_/SCD; 17 of 9120 endpoints miss
+    FAIL  setup/shift/slow_1p08V_125C: -0.36877 ns, rst_n to u_tile_4/rst_n; 4 of 7370 endpoints miss
+    fail unlisted/func: 813 crossings with no [[crossing]] entry
+
+After the two configuration changes, ``--only crossings,equiv`` and
+``--only rtl`` on the same layout left only the stale pending rows, and
+``--only slack`` with the new reset bound leaves setup in shift met.
+
+Our own checks on the same layout
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan flush (``scan_flush.py --level iso_engine``)
+     - 7 of 7 chains right, 11,870 scan flops with the tiles'
+   * - TopMetal2 spacing
+     - no violation
+   * - Flat timing, whole hierarchy
+     - func slow setup -2.18 ns, fast hold -0.059 ns, equal to the top's
+       run; shift slow setup -1.78 ns into the tiles' reset pins with the old
+       reset bound, +3.24 ns with the new one
+   * - Clock insertion delay through the hierarchy (limit 5.1 ns)
+     - 2.89 to 4.38 ns at the slow corner
+   * - Idle power
+     - 6.847 of 102.340 mW, 6.69% against 15%, standard cells at the typical corner
+   * - Strict antenna deck
+     - 258 gates over a ratio of 200 (45 of them at 220 or below, worst 741), 14 minutes
+
+Flat timing and idle power both fail on one driver without parasitics,
+``clock_gate_test_enable_or``. The scan swap adds that OR of ``scan_en`` and
+``test_mode`` for clock gates whose test enable is tied, but the top's gates
+take theirs in the RTL, so at the top it drives nothing and its net is never
+routed. The timing ECO stage now removes it.
+
+Flat timing shows what the level-by-level run cannot: in shift, test mode
+passes ``rst_n`` straight to every flop, and the path continues inside the
+tiles to their control flops::
+
+    shift slow_1p08V_125C setup_path_1 -1.7750 rst_n -> u_tile_1/u_control.list_insert$_DFF_PN0_/RESET_B
+
+The tester moves ``rst_n`` in step with its 50 ns clocks, so the bound on
+the raw resets is now one clk period of the mode. In func and in the flow it
+stays 7.14 ns.

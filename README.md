@@ -7,20 +7,33 @@ scanned by six copies of the hardened tile `iso_tile`, one per 12-column phi str
 the tiles' kept lists into the event's eight candidates. It is a hard macro on IHP SG13G2 at
 140 MHz, with a 40 MHz slow-control register port, full scan and a March C- memory test.
 
-![Placed top level, run top-route-4](runs/iso_engine_placed.png)
+![Placed top level, run top-route-7](runs/iso_engine_placed.png)
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its own sign-off run
-gives SIGNOFF PASS (run tile-route-4, recorded in `runs/signoff.csv`, and again on the current RTL;
+gives SIGNOFF PASS (run tile-route-4, recorded in `runs/signoff.csv`, and again at the RTL freeze;
 picture in `runs/iso_tile_routed.png`). The top meets timing after placement (-0.01 ns, within
-the 5% bar) and after its clock tree and global route, which ends with no overflow, but its
-detailed routing has not converged yet, so it has no GDS or full sign-off run (see Status).
+the 5% bar) and routes globally without overflow, but no placement of it has finished detailed
+routing yet. Its whole sign-off run and our own checks have been made once, on a development
+layout that stops after two routing passes (top-route-6b, `runs/top_signoff.rst`, picture in
+`runs/iso_engine_routed.png`). See Status.
+
+## RTL freeze
+
+The RTL is frozen at commit 0cf15a3 (the four-lane handling of a dropped event, which leaves the
+six-lane netlist unchanged). No run since has called for an RTL change. The outline figures for
+the floorplan are:
+
+| Level | Outline | Area | Basis |
+|---|---|---|---|
+| `iso_tile` | 869.76 x 434.70 um | 0.378 mm2 | 58.01% measured starting utilization (tile-place-1), 1:2 |
+| `iso_engine` | 2,336.04 x 2,336.04 um | 5.457 mm2 | square, from the tile and SRAM outlines, read channel 110 um, bank channel 85 um, spine 541.9 um (top-route-1) |
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Event rate | one event every 63 cycles or faster | every 40 cycles (back to back) | sign-off bench, `test=back_to_back` |
-| Latency, last tower beat to last candidate beat | at most 22 cycles (42 at four lanes) | 22 (42 at four lanes) | sign-off bench, `test=workload`; `tests/four_lanes.sh` |
+| Latency, last tower beat to last candidate beat | at most 22 cycles (42 at four lanes) | 22 (42 at four lanes, also right after a dropped event) | sign-off bench, `test=workload`; `tests/four_lanes.sh` (workload, back_to_back, framing) |
 | Seed positions per tile per cycle | 4 to 6 | 6 | tile-synth-1 |
 | Tile cells (plan: about 17,000) | | 15,290 synthesised, 17,391 placed | tile-synth-1, tile-route-4 |
 | Top's own cells (plan: about 12,000) | | 12,327 at the first synthesis | tile-synth-1 record |
@@ -34,10 +47,13 @@ detailed routing has not converged yet, so it has no GDS or full sign-off run (s
 | Top setup slack, placed, slow corner | within 5% of 7.14 ns (-0.36 ns) | -0.01 ns (TNS -0.01 ns) | top-route-1 |
 | Top setup and hold after the clock tree | | +0.08 ns, +0.05 ns (repair margins 0.1 and 0.05 ns) | top-route-1 |
 | Top global-route overflow | none | none (30% of the derated tracks in use) | top-route-1 |
-| Top detailed routing | no violations | not finished (3,580 violations after six passes, from 47,211; most Metal2 ones on merge nets) | top-route-4 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | not measured on a routed top (top flops 1.24 to 3.42 ns after the tree, tile flops 1.08 to 1.48 ns behind the tile's pin) | top-route-1, flat timing of the tile |
-| Idle power | at most 15% of full load | 2.40% on the placed top (no tree, estimated wires); not measured on a routed top | `make idle-power`, development run |
-| Top static IR drop | at most 1.0% | not measured | |
+| Top placement density | | 0.50: the merge fills the spine (0.11 signal pins per um2 in its densest 50 um bin, 0.27 at 0.60) | top-route-7 |
+| Top global-route overflow at density 0.50 | none | none (36% of the derated tracks in use) | top-route-7 |
+| Top detailed routing | no violations | not finished: top-route-4's placement stalled at 566 violations after 13 passes, nearly all in the merge's clumps | top-route-6 |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.18 ns, hold -0.059 ns on a development layout with unfinished routing and no ECO | top-route-6b |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.89 to 4.38 ns at the slow corner (development layout) | top-route-6b, `make flat-timing` |
+| Idle power | at most 15% of full load | 6.69% (6.847 of 102.340 mW, standard cells, typical corner; development layout) | top-route-6b, `make idle-power` |
+| Top static IR drop | at most 1.0% | 0.26% (3.1 mV; development layout) | top-route-6b, sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
@@ -73,8 +89,8 @@ test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, th
 the tile's flow through global placement with its flow checks, the floorplan check (and its
 deliberate failure on a bad tile), `signoff run --early` on the placed tile, the top's flow through
 placement on the tile's committed views (`views/iso_tile`) and `signoff run --early` on it, the
-four-state reset simulation with its deliberate failures, and the TopMetal2 spacing check on its
-passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
+four-state reset simulation with its deliberate failures, and the TopMetal2 spacing and strict
+antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
 passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone took about
 21 minutes.
 
@@ -89,9 +105,10 @@ passed and failed steps. `.ci/run` installs what it needs and calls it; a clean 
 | `make top-place` | the top through placement and its setup repair (`build/iso_engine`) |
 | `make top-groute` | a trial global route of the placed top, with its overflow by region |
 | `make top-gds` | the top through the clock tree, global and detailed routing, the timing ECO (flow variant `eco`), fill and GDS |
+| `make top-routed-picture` | the small picture of the routed top in `runs/` |
 | `make top-views`, `make handoff` | the top's LEF and Liberty at each corner; the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC of both levels) in `build/handoff/iso_engine` |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the checks of our own |
-| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `four-state` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input |
+| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `strict-antenna`, `four-state` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input |
 
 Each stage is redone when the content of its inputs changes (`flow/common/stamps.mk`), not their
 dates. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
@@ -99,23 +116,35 @@ dates. `build/` may be a link to a cache folder; every result is rebuilt from co
 ## Status
 
 Closed: the specification, interface and design review, the reference model, the RTL of both
-levels at full size (`SEED_LANES` = 6), the testbench with ten runs and the four-lane test,
-coverage and mutants at both levels (top: 29 of 30 and 19 of 20 control mutants caught),
-constraints by mode, the tile from RTL to a signed-off GDS (SIGNOFF PASS again on the current RTL),
-and the top through placement within 5% of the period (-0.01 ns), its clock tree and a global
-route without overflow. The top's early sign-off run and its flow through placement are in CI.
+levels at full size (`SEED_LANES` = 6, frozen at 0cf15a3), the testbench with ten runs and the
+four-lane test (now with the framing run), coverage (in CI through the sign-off command: 100% of
+lines and 99.6% of branches at the top, no exclusions) and mutants at both levels (top: 29 of 30 and
+19 of 20 control mutants caught), constraints by mode, the tile from RTL to a signed-off GDS
+(SIGNOFF PASS again at the RTL freeze), and the top through placement within 5% of the period
+(-0.01 ns), its clock tree and a global route without overflow. The top's early sign-off run and
+its flow through placement are in CI.
 
 Open, each with its reason in `signoff/pending`:
-- the top's detailed routing has not finished: in top-route-4 the violations fell from 47,211
-  after the first pass to 27,965 after the third and 3,580 after the sixth, most of them Metal2
-  shorts among the merge's densely placed cells in the middle of the spine, and the run ended
-  with the session (see `runs/top_route.rst`), so the top has no timing ECO, GDS or full sign-off run, RTL freeze is
-  not declared and the outline (2,336.04 um square) is not fixed;
-- the checks of our own are written and each is seen to fail on a bad input (`make
-  flat-timing-fails`, `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`,
-  `topmetal2-spacing-fails`, `four-state-fails`), but flat timing, insertion delay, idle power,
-  the top's scan flush and TopMetal2 spacing wait for the top's final layout; neither level's SDC
-  limits clock-path slew, so no clock-pin slew measurement is due.
+- the top has no clean detailed route yet. At a placement density of 0.60 the merge sat in
+  clumps in the middle of the spine, and detailed routing stalled there at 566 violations after
+  13 passes (top-route-6). The flow now places at 0.50, where the merge fills the spine; that run
+  (top-route-7) reaches global route without overflow, and its detailed routing, timing ECO and
+  GDS are still to come (`runs/top_route.rst`);
+- the top's whole sign-off run has been made once, on the development layout top-route-6b (two
+  routing passes, no antenna repair after routing, no ECO). Its misses are the unfinished routing
+  (routing, DRC, LVS, antennas), slack, slew and capacitance on that layout, the clock slew of four
+  bank flops, and a stop of the synthesized netlist's gate simulation at start-up seed 3 whose
+  cause is under study. The run also found gaps in the configuration and constraints that are now
+  mended: the top's clock-domain crossings, the tiles' scan inputs in the equivalence checks, and
+  the reset bound in shift (`runs/top_signoff.rst`);
+- the checks of our own have each been seen to fail on a bad input (`make flat-timing-fails`,
+  `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`, `topmetal2-spacing-fails`,
+  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-6b: the scan flush and
+  TopMetal2 spacing pass, insertion delay (4.38 ns) and idle power (6.69%) are within their
+  limits, flat timing shows the layout's slack, and the strict antenna deck finds 258 gates over
+  the ratio. Flat timing and idle power also fail on one unloaded OR gate without parasitics,
+  which the ECO stage now removes. Neither level's SDC limits clock-path slew, so no clock-pin
+  slew measurement is due.
 
 Known weaknesses that pass their bars: two of the top's drawn mutants survive the bench. One holds
 the bank gate enable open, which only costs power and shows at no port. The other lets a tile take
