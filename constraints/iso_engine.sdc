@@ -93,10 +93,8 @@ set_input_delay {*}$sc_clk_arrival 0.0 [get_ports sc_rst_n]
 
 # The reset pins are asserted asynchronously and released through reset_sync
 # in their own domain, so their paths keep only a bound on the delay and no
-# removal check. The bound is one clk period of the mode. In shift, test mode
-# takes rst_n past the synchronisers to every flop of both levels, and the
-# tester moves it in step with its 50 ns clocks.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n sc_rst_n}]
+# removal check.
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n sc_rst_n}]
 set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
 
 # clk and sc_clk are asynchronous. Every crossing is a level through sync_2ff

@@ -618,8 +618,8 @@ hold. In the table T is the edge at which a row enters the tile input register.
        across gaps between the halves), for every fetch, in BIST mode, during reset (forced), and
        for the quiet edges around a change of ``A_BIST_EN``
    * - Tile
-     - for each row, edges T to T+7 (T+8 at four lanes), and while a fetched row waits in the
-       read register
+     - for each row, edges T to T+7 (T+8 at four lanes), while a fetched row waits in the
+       read register, and during reset (its enable flop resets to 1)
    * - Merge and output
      - for row 19, edges T+1 to T+19 (T+20 at four lanes), which covers the capture of the lists
        and the edge that clears ``cand_valid`` after the eighth beat

@@ -265,7 +265,9 @@ module bank_sequencer #(
       tile_hold         <= 4'd0;
       merge_hold        <= 5'd0;
       bank_gate_enable  <= 1'b0;
-      tile_gate_enable  <= 1'b0;
+      // Tiles are clocked through reset, so their flops also see the clear in
+      // a simulation that starts with the reset already low
+      tile_gate_enable  <= 1'b1;
       merge_gate_enable <= 1'b0;
     end else begin
       slot_busy     <= busy_next;
