@@ -1,10 +1,11 @@
 Runs
 ====
 
-The RTL is frozen at commit 0cf15a3, whose only change touches the
-four-lane build, so the six-lane netlist of every run from top-route-4 on is
-the frozen RTL's. The tile's sign-off run was repeated at the freeze (SIGNOFF
-PASS, 28 checks). The freeze fixes the outlines: the tile at 869.76 x 434.70 um
+The RTL is frozen at commit b8d82f7, which opens the tile clock gates
+during reset after the top's first full sign-off run (top-route-6b). The
+runs from top-route-4 to top-route-6b are on the RTL before it, top-route-7
+on the frozen RTL. The tile's own netlist is the same on both, and its
+sign-off run is repeated at the freeze. The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
 2,336.04 um square (top-route-1).
 

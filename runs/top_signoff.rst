@@ -43,7 +43,9 @@ misses of the layout.
    * - gatesim
      - the synthesized netlist stops at start-up seed 3
      - tile 3's ``best_valid_single`` assertion at 296 ns in every test; the
-       final netlist passes every test at every seed; cause under study
+       tiles run as RTL there, the top's reset started low and never fell,
+       and the shut tile gates kept the tiles from any clear; the tile gates
+       now open during reset
    * - routing, drc, lvs, antenna
      - 28,816 router violations, 5,406 DRC markers, 1,253 shorts, 88 antenna nets
      - the unfinished routing
@@ -51,8 +53,10 @@ misses of the layout.
      - setup -2.18 ns, hold -0.059 ns (fast)
      - merge paths detoured round the unfinished routing; no ECO
    * - slack, shift mode
-     - -0.37 ns from ``rst_n`` to a tile's reset pin
-     - the reset bound of 7.14 ns; now one clock period of the mode
+     - -0.37 ns from ``rst_n`` to a tile's reset pin, recovery -0.18 ns
+     - test mode takes ``rst_n`` past the synchronisers to every flop, within
+       the specification's 7.14 ns bound on an asynchronous input; the
+       unfinished routing and no ECO
    * - clocks
      - clock slew 169 ps against 150 ps at the typical corner
      - four of bank 3's read register flops
@@ -71,8 +75,7 @@ Lines from the run::
     fail unlisted/func: 813 crossings with no [[crossing]] entry
 
 After the two configuration changes, ``--only crossings,equiv`` and
-``--only rtl`` on the same layout left only the stale pending rows, and
-``--only slack`` with the new reset bound leaves setup in shift met.
+``--only rtl`` on the same layout left only the stale pending rows.
 
 Our own checks on the same layout
 ---------------------------------
@@ -88,8 +91,7 @@ Our own checks on the same layout
      - no violation
    * - Flat timing, whole hierarchy
      - func slow setup -2.18 ns, fast hold -0.059 ns, equal to the top's
-       run; shift slow setup -1.78 ns into the tiles' reset pins with the old
-       reset bound, +3.24 ns with the new one
+       run; shift slow -1.78 ns from ``rst_n`` into the tiles' control flops
    * - Clock insertion delay through the hierarchy (limit 5.1 ns)
      - 2.89 to 4.38 ns at the slow corner
    * - Idle power
@@ -109,6 +111,27 @@ tiles to their control flops::
 
     shift slow_1p08V_125C setup_path_1 -1.7750 rst_n -> u_tile_1/u_control.list_insert$_DFF_PN0_/RESET_B
 
-The tester moves ``rst_n`` in step with its 50 ns clocks, so the bound on
-the raw resets is now one clk period of the mode. In func and in the flow it
-stays 7.14 ns.
+The specification bounds every asynchronous input at 7.14 ns, also in
+shift, and a bound of one shift period (50 ns) fails its limit. The path must
+therefore be met in the layout: the top's share of it runs through the flow's
+reset buffering, which top-route-6b never repaired after routing, and the
+tile's share is fixed by the signed-off tile (its SDC gives ``rst_n`` 4.0 ns
+after the clock).
+
+Gate simulation at start-up seed 3
+----------------------------------
+
+The gate simulation starts registers without a reset from random values,
+and the tiles run as their RTL inside the top's netlist. At seed 3 the top's
+reset synchroniser started at 0, so its output was low from time zero and
+never fell, and the tiles' edge-triggered clears never fired. The tile
+clock gates were shut through the whole reset, so no clock edge cleared
+them either. Tile 3 kept its random state (``list_final`` and
+``best_valid`` at 1) until its clock first ran at 289 ns, and at 296 ns
+``best_valid`` stayed high for a second cycle. The final netlist passes at
+seeds 1 to 3 only because its flops have other names and so other start
+values: over seeds 1 to 200 the synthesized netlist failed 26 times and the
+final one 25. In silicon the clears act on the level and the tiles are
+cleared for the whole reset. With the tile gates open during reset (commit
+b8d82f7) a patched copy of the synthesized netlist passed all 40 runs and
+200 of 200 workload seeds.

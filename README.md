@@ -19,9 +19,10 @@ layout that stops after two routing passes (top-route-6b, `runs/top_signoff.rst`
 
 ## RTL freeze
 
-The RTL is frozen at commit 0cf15a3 (the four-lane handling of a dropped event, which leaves the
-six-lane netlist unchanged). No run since has called for an RTL change. The outline figures for
-the floorplan are:
+The RTL is frozen at commit b8d82f7. Its last two changes came from this pass: the four-lane
+handling of a dropped event (0cf15a3, which leaves the six-lane netlist unchanged) and tile clock
+gates that stay open during reset (b8d82f7, for the gate simulation in the top's first full
+sign-off run). The outline figures for the floorplan are:
 
 | Level | Outline | Area | Basis |
 |---|---|---|---|
@@ -116,7 +117,7 @@ dates. `build/` may be a link to a cache folder; every result is rebuilt from co
 ## Status
 
 Closed: the specification, interface and design review, the reference model, the RTL of both
-levels at full size (`SEED_LANES` = 6, frozen at 0cf15a3), the testbench with ten runs and the
+levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench with ten runs and the
 four-lane test (now with the framing run), coverage (in CI through the sign-off command: 100% of
 lines and 99.6% of branches at the top, no exclusions) and mutants at both levels (top: 29 of 30 and
 19 of 20 control mutants caught), constraints by mode, the tile from RTL to a signed-off GDS
@@ -133,10 +134,11 @@ Open, each with its reason in `signoff/pending`:
 - the top's whole sign-off run has been made once, on the development layout top-route-6b (two
   routing passes, no antenna repair after routing, no ECO). Its misses are the unfinished routing
   (routing, DRC, LVS, antennas), slack, slew and capacitance on that layout, the clock slew of four
-  bank flops, and a stop of the synthesized netlist's gate simulation at start-up seed 3 whose
-  cause is under study. The run also found gaps in the configuration and constraints that are now
-  mended: the top's clock-domain crossings, the tiles' scan inputs in the equivalence checks, and
-  the reset bound in shift (`runs/top_signoff.rst`);
+  bank flops, the reset bypass in shift, and a stop of the synthesized netlist's gate simulation
+  at start-up seed 3. The run also found gaps that are now mended: the top's clock-domain
+  crossings and the tiles' scan inputs in the equivalence checks (configuration), and the tiles'
+  clocks during reset, whose gates were shut so that the tiles' RTL in the gate simulation never
+  saw its clear (RTL, b8d82f7) (`runs/top_signoff.rst`);
 - the checks of our own have each been seen to fail on a bad input (`make flat-timing-fails`,
   `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`, `topmetal2-spacing-fails`,
   `strict-antenna-fails`, `four-state-fails`) and have run on top-route-6b: the scan flush and
