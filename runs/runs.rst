@@ -3,7 +3,7 @@ Runs
 
 The RTL is frozen at commit b8d82f7, which opens the tile clock gates
 during reset after the top's first full sign-off run (top-route-6b). The
-runs from top-route-4 to top-route-6b are on the RTL before it, top-route-7
+runs from top-route-4 to top-route-7 are on the RTL before it, top-route-8
 on the frozen RTL. The tile's own netlist is the same on both, and its
 sign-off run is repeated at the freeze. The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
@@ -210,7 +210,7 @@ that measures them.
      - top_signoff.rst
    * - top-route-7
      - iso_engine
-     - global route (placement density 0.50)
+     - global route (placement density 0.50), stopped for the RTL freeze
      - -0.01 placed
      - -0.03 placed
      -

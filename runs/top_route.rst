@@ -206,7 +206,8 @@ The merge's extent is the 2nd to 98th percentile of its cells. At 0.50 the
 merge fills the whole spine evenly (the picture of the placed top), so the
 flow now places at 0.50. top-route-7 is that flow: placed at -0.01 ns, and its
 global route ends with no overflow at 36% of the derated tracks (44% on
-Metal2).
+Metal2). It was stopped in the repair after global route when the tile gates
+changed (RTL freeze), and top-route-8 repeats it on the frozen RTL.
 
 First full sign-off of the top (top-route-6b)
 ---------------------------------------------

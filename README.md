@@ -129,8 +129,9 @@ Open, each with its reason in `signoff/pending`:
 - the top has no clean detailed route yet. At a placement density of 0.60 the merge sat in
   clumps in the middle of the spine, and detailed routing stalled there at 566 violations after
   13 passes (top-route-6). The flow now places at 0.50, where the merge fills the spine; that run
-  (top-route-7) reaches global route without overflow, and its detailed routing, timing ECO and
-  GDS are still to come (`runs/top_route.rst`);
+  (top-route-7) reached global route without overflow and was stopped for the last RTL change.
+  top-route-8 repeats it on the frozen RTL, and its detailed routing, timing ECO and GDS are still
+  to come (`runs/top_route.rst`);
 - the top's whole sign-off run has been made once, on the development layout top-route-6b (two
   routing passes, no antenna repair after routing, no ECO). Its misses are the unfinished routing
   (routing, DRC, LVS, antennas), slack, slew and capacitance on that layout, the clock slew of four
