@@ -5,7 +5,7 @@ The RTL is frozen at commit b8d82f7, which opens the tile clock gates
 during reset after the top's first full sign-off run (top-route-6b). The
 runs from top-route-4 to top-route-7 are on the RTL before it, top-route-8
 on the frozen RTL. The tile's own netlist is the same on both, and its
-sign-off run is repeated at the freeze. The freeze fixes the outlines: the tile at 869.76 x 434.70 um
+sign-off run passes again at the freeze (SIGNOFF PASS, 28 checks). The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
 2,336.04 um square (top-route-1).
 
@@ -215,6 +215,16 @@ that measures them.
      - -0.03 placed
      -
      - none (36% of derated tracks)
+     -
+     -
+     - top_route.rst
+   * - top-route-8
+     - iso_engine
+     - global route on the frozen RTL; detailed routing to come
+     - -0.02 placed
+     - -0.04 placed
+     -
+     - none (35% of derated tracks)
      -
      -
      - top_route.rst
