@@ -207,7 +207,10 @@ merge fills the whole spine evenly (the picture of the placed top), so the
 flow now places at 0.50. top-route-7 is that flow: placed at -0.01 ns, and its
 global route ends with no overflow at 36% of the derated tracks (44% on
 Metal2). It was stopped in the repair after global route when the tile gates
-changed (RTL freeze), and top-route-8 repeats it on the frozen RTL.
+changed (RTL freeze), and top-route-8 repeats it on the frozen RTL: placed
+at -0.02 ns (TNS -0.04 ns), global route with no overflow at 35%. Its hold
+repair after global route again stops on a few SRAM data pins at the fast
+corner, which is left to the ECO stage.
 
 First full sign-off of the top (top-route-6b)
 ---------------------------------------------
