@@ -17,12 +17,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -apply_ndr root_only
 
 # Repair on the built tree
-# The port delays count from the mean clock arrival at the port registers,
-# which exists only once the tree is built, so cts_repair.tcl reads the SDC again
-# before it repairs setup and hold at both corners.
+# The tree builder delays the SRAMs' clock pins to the flops' arrival;
+# cts_sram_early.tcl takes those delay chains out, so that the macros are
+# clocked early, as planned. The port delays count from the mean clock
+# arrival at the port registers, which exists only once the tree is built,
+# so cts_repair.tcl then reads the SDC again before it repairs setup and
+# hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc
-export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_sram_early.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.1
 
