@@ -209,8 +209,8 @@ global route ends with no overflow at 36% of the derated tracks (44% on
 Metal2). It was stopped in the repair after global route when the tile gates
 changed (RTL freeze), and top-route-8 repeats it on the frozen RTL: placed
 at -0.02 ns (TNS -0.04 ns), global route with no overflow at 35%. Its hold
-repair after global route again stops on a few SRAM data pins at the fast
-corner, which is left to the ECO stage.
+repair after global route ran for over 45 minutes on a few SRAM data pins
+and was stopped; top-route-9 found its cause (below).
 
 First full sign-off of the top (top-route-6b)
 ---------------------------------------------
@@ -221,3 +221,54 @@ takes top-route-4's global route through only two detailed-routing passes
 and finishes it to GDS. It is a development layout, not the flow's result.
 Its sign-off run is described in ``top_signoff.rst``, and its layout is in
 ``iso_engine_routed.png``, where the router's markers cover the merge.
+
+Early SRAM clocks (top-route-9)
+-------------------------------
+
+top-route-9 starts from top-route-8's placement. The hold misses that the
+repair after global route chased were on the SRAMs' data pins at the slow
+corner, where the macro's hold time is 0.6 to 0.8 ns. The tree builder had
+balanced each macro's clock pins to the flops with a chain of 5 to 10 delay
+buffers (87 in all), so ``u_bank_0/u_sram_lo`` was clocked at 3.84 ns, 0.20
+ns after the row register that writes it (placement parasitics). On the
+global route's parasitics the chain came out slower, the macro's clock was at
+4.91 ns against the row register's 3.76 ns, and hold missed by 0.86 ns::
+
+    hold u_framer/row_upper[281] -> u_bank_0/u_sram_lo/u_macro/A_DIN[9], slow corner
+      placement parasitics:    clock 3.84 ns at the macro, slack +0.55 ns
+      global-route parasitics: clock 4.91 ns at the macro, slack -0.86 ns
+      without the delay chain: clock 2.93 ns at the macro, slack +1.45 ns (placement)
+
+The plan clocks the macros about 0.4 ns ahead of the flops around them. The
+top's clock-tree stage now takes the chains out before its repair
+(``cts_sram_early.tcl``), so each macro hangs on its bank's clock net and sees
+the clock about 0.7 ns before the row register. The repair on the built tree
+then needs 89 hold buffers in place of 362, and ends at setup -0.12 ns (TNS
+-0.26 ns) and hold +0.05 ns on placement parasitics. The closest path through
+a macro pin after the change is the BIST's write data, at +0.46 ns.
+
+Global route was tried twice from the same tree, side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derates, Metal2 to Metal5
+     - Result
+   * - 0.65, 0.50, 0.15, 0.15
+     - overflow after the stock 30 extra iterations; the router then dropped
+       the tree's wide-spacing rule on four clock nets and began again. Stopped
+       after 22 minutes.
+   * - 0.30, 0.20, 0.15, 0.10 (the flow's)
+     - no overflow, 36.6% of the derated tracks (44% on Metal2, 49% on
+       Metal3)
+
+The stage took 20 minutes with its repair, against over an hour on
+top-route-8. Its repair ended at setup -0.27 ns and hold -0.19 ns, the hold
+on the tiles' row-data inputs from the bank read registers. The antenna
+repair then added 853 diodes and 541 jumpers, and the stage's last report is
+setup -0.67 ns (TNS -4.96 ns) in the merge, with slew up to 4.9 ns against
+2.5 ns on long nets. Those nets carry three times the capacitance that
+placement estimated: ``row[27]``, 1.1 mm from a row register to its unit
+buffer, has 0.20 pF on placement parasitics and 0.59 pF on the global
+route's. The timing ECO on the routed database repairs slew, setup and hold
+on extracted parasitics.

@@ -38,8 +38,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
 # Timing ECO on the routed database (eco.tcl, in the flow variant eco)
 # Setup gets a small margin for the difference between the flow's extraction
 # and sign-off's; hold gets the margin that the tile needed at sign-off.
+# Long nets in the merge came out of detailed routing with up to three times
+# the capacitance that placement estimated, and slews of 1.0 to 1.4 ns on
+# the worst paths (limit 2.5 ns); the repair buffers any net over 1.0 ns.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
+export ECO_SLEW_MARGIN = 60
+export ECO_CAP_MARGIN = 20
 
 # Fill
 # Decap cells break the Metal1 rule M1.b of this kit, so the rows get plain

@@ -1,9 +1,8 @@
 # Timing ECO on the routed top, run in the flow variant eco
 #
 # The base run's routed database is repaired for the last setup, hold, slew
-# and capacitance misses on its own extracted parasitics. Only the nets whose
-# pins changed or moved lose their wires and are routed again, so the rest of
-# the layout stays as it was.
+# and capacitance misses on its own extracted parasitics. Only new and
+# resized cells move; every net is then routed again, as in the base run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
@@ -61,13 +60,11 @@ if {$either ne "NULL" && $either_net ne "NULL" && [llength [$either_net getITerm
 
 # Repair
 remove_fillers
-global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Legalization moves only new and resized cells. Unlocked, it shifts routed
-# neighbours too, and each of their nets would be routed again.
+# Legalization moves only new and resized cells.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -83,28 +80,51 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of the nets that changed
+# Nets that changed, for the log
 set after [net_pins $block]
 set changed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
+  if {![$net isSpecial] && !([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    incr changed
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
 }
-puts "ECO: $changed nets rerouted"
-global_route -end_incremental
+puts "ECO: $changed nets changed"
 
-# Routing, as the base run routes
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-check_antennas
+# Every net is routed again, globally and then in detail
+# Kept wires do not serve the router here. Read back, some wires that end
+# on an off-grid macro pin with an extended point (137 nets on the SRAM and
+# tile pin rows of top-route-9) stop it with DRT-1010 (non-orthogonal wire);
+# with those nets' wires removed as well, its first pass among the kept wires
+# stood at 478,348 violations at 60%, against 39,492 for the base run's
+# whole first pass. The incremental global route of the changed nets had not
+# ended after ten minutes for 5,023 nets. So the ECO routes as the base run
+# does: global route on the base run's layer capacities, then detailed
+# routing from the guides alone.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets removed"
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/groute_layers.tcl
+pin_access
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+
+# Routing, as the base run routes, then antenna repair on the rerouted nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

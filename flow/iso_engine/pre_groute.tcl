@@ -1,12 +1,5 @@
 # Top global-route capacity and antenna diodes, sourced as PRE_GLOBAL_ROUTE_TCL
 
-# Over the SRAM rows only Metal5 is free, and it carries the tower bus, the
-# bank nets and the read data that climb beside the macros. Metal5 and Metal4
-# keep most of their tracks, and Metal2, whose crowding slows the detailed
-# router most, keeps the stock derate.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+source $::env(TOP_FLOW)/groute_layers.tcl
 
 source $::env(TOP_FLOW)/tile_antennas.tcl
