@@ -4,7 +4,7 @@ Runs
 The RTL is frozen at commit b8d82f7, which opens the tile clock gates
 during reset after the top's first full sign-off run (top-route-6b). The
 runs from top-route-4 to top-route-7 are on the RTL before it, top-route-8
-on the frozen RTL. The tile's own netlist is the same on both, and its
+and top-route-9 on the frozen RTL. The tile's own netlist is the same on both, and its
 sign-off run passes again at the freeze (SIGNOFF PASS, 28 checks). The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
 2,336.04 um square (top-route-1).
@@ -220,7 +220,7 @@ that measures them.
      - top_route.rst
    * - top-route-8
      - iso_engine
-     - global route on the frozen RTL; detailed routing to come
+     - global route on the frozen RTL, stopped in its hold repair
      - -0.02 placed
      - -0.04 placed
      -
@@ -228,3 +228,13 @@ that measures them.
      -
      -
      - top_route.rst
+   * - top-route-9
+     - iso_engine
+     - GDS with no routing or DRC violations (no timing ECO), full sign-off run
+     - -1.657 (sign-off)
+     - -110.6
+     - -0.084 (fast)
+     - none (36.6% of derated tracks)
+     - 0 router violations, 0 DRC markers, 0 antenna violations
+     - 571,242 (66.1% with macros)
+     - top_route.rst, top_signoff.rst

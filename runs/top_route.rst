@@ -270,5 +270,66 @@ setup -0.67 ns (TNS -4.96 ns) in the merge, with slew up to 4.9 ns against
 2.5 ns on long nets. Those nets carry three times the capacitance that
 placement estimated: ``row[27]``, 1.1 mm from a row register to its unit
 buffer, has 0.20 pF on placement parasitics and 0.59 pF on the global
-route's. The timing ECO on the routed database repairs slew, setup and hold
-on extracted parasitics.
+route's.
+
+Detailed routing (top-route-9)
+------------------------------
+
+The router reached no violations in ten passes (41,428 after the first, 794
+after the fourth, 0 after the tenth) in 22 minutes on eight threads. Its
+antenna repair then took three rounds (183 nets and 375 diodes, 21 nets and
+56 diodes, 2 nets and 2 diodes), each followed by a short routing, and left
+no antenna violation. The whole stage took 42 minutes, against over three
+hours without converging for top-route-4's placement at a density of 0.60.
+
+Timing ECO (top-route-9)
+------------------------
+
+On the flow's own extraction the routed top stood at setup -0.96 ns (TNS
+-20.6 ns) and hold -0.06 ns. The ECO stage (``eco.tcl``, flow variant
+``eco``) repairs on that extraction, but it has not yet routed its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Repair
+     - Routing
+     - Result
+   * - 1
+     - repair_design, setup and hold repair (198 buffers, 118 resized cells,
+       12 hold buffers; estimated setup -0.39 ns)
+     - incremental global route, detailed routing among the kept wires
+     - stopped at once with DRT-1010 on 137 nets: the router cannot read back
+       its own wires that end on off-grid SRAM and tile pins with an extended
+       point
+   * - 2
+     - as 1
+     - and the wires of every net with an extended point (5,507) removed
+       after the incremental global route (removed before it, they made it
+       route each net again, and it had not ended after seven minutes)
+     - first pass at 478,348 violations at 60%, against 39,492 for the base
+       run's whole first pass; stopped
+   * - 3
+     - repair_design buffering every net over 1.0 ns of slew (1,232 buffers,
+       806 resized cells), setup and hold repair (estimated -0.37 ns, 48 hold
+       buffers)
+     - incremental global route of the 5,023 changed nets
+     - had not ended after ten minutes; stopped
+   * - 4
+     - as 3
+     - every wire removed, full global route (two gcells with an overflow of
+       one), detailed routing from the guides
+     - no violations after eight passes, but the antenna repair that followed
+       found 550 nets, and its 869 diodes congested the guides so far that the
+       router refused them (DRT-0352)
+   * - 5
+     - as 3
+     - as 4, with antenna repair on the global route first
+     - the router refused the repaired guides (DRT-0352)
+
+The repair itself is cheap (ten minutes with extraction); the routing of it
+is what is open. The flow therefore finishes the top from the base run's
+routed database (``TOP_FINAL_VARIANT = base``), and ``make top-eco`` stays
+for the next try: a global route of the repaired top that ends without
+overflow before the antenna repair, or an antenna repair by diodes alone.

@@ -1,5 +1,63 @@
+Sign-off runs of the top (top-route-6b, top-route-9)
+====================================================
+
+Full run on the flow's layout (top-route-9)
+-------------------------------------------
+
+We ran the whole of ``signoff/iso_engine.toml`` on top-route-9: the frozen
+RTL, placed at a density of 0.50, early SRAM clocks, routed with no router
+violations and no antenna violations, filled and streamed to GDS from the
+base run's routed database, without the timing ECO (``runs/top_route.rst``).
+Six jobs; about 25 minutes, DRC included.
+
+The run ended in SIGNOFF FAIL, and the failures were only rows of the pending
+list that had nothing left to hold: gatesim, routing, antenna, drc and lvs
+pass on this layout, and those rows are removed. What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on top-route-9
+   * - slack, func
+     - setup -1.657 ns at the slow corner, from ``u_merge/pair_23[112]`` to
+       ``u_merge/final_list[184]``, 359 of 9,124 endpoints (TNS -110.6 ns);
+       +0.93 ns at typical and +1.90 ns at fast. Hold -0.084 ns at the fast
+       corner from ``scan_in[3]`` to the clock domain's reset synchroniser's
+       scan input, 14 endpoints
+   * - slack, shift
+     - setup -0.26 ns from ``rst_n`` to the tiles' ``rst_n`` and recovery
+       -0.12 ns to the register block's counters (56 endpoints), through test
+       mode's reset bypass, within the 7.14 ns bound on an asynchronous input
+   * - electrical
+     - slow corner: 266 slew misses (worst 6.42 ns into
+       ``u_merge/pair_01[54]``, limit 2.507 ns) and 159 capacitance misses
+       (worst 824.5 fF on ``fanout8265``, limit 300 fF); fast corner: one
+       slew miss on an SRAM data pin (0.458 ns against 0.38 ns)
+   * - clocks
+     - clock slew 159.3 ps against 150 ps at the typical corner on 8 of 3,242
+       clock pins (``u_bank_4/command_addr``); port skew 0.32 ns against
+       0.5 ns
+   * - record
+     - no signed-off run to record
+
+Everything else passes, among it: gate simulation of the synthesized and
+the final netlist (ten tests each), equivalence, crossings (813), LVS, the
+kit's main DRC rules (590 rules, no marker), antenna rules, routing (no
+opens, shorts or rule violations, 6.42 m of wire), power 74.85 mW on the
+workload at the typical corner (55.51 mW in the SRAMs, 11.54 mW in the clock
+network), static IR drop 0.244% (2.93 mV), and 107,689 cells over both
+levels.
+
+The setup misses are merge paths whose wires the router detoured: the
+two-pin net ``u_merge/pair_01_next[54]`` spans 517 um between its pins and
+carries 0.60 pF on the flow's extraction, routed in 125 segments over
+Metal2 to Metal5; placement estimated 0.09 pF for it. The sign-off's slow
+corner also takes the extraction's capacitance times 1.12. These are the
+misses that the timing ECO is for.
+
 First sign-off run of the top (top-route-6b)
-============================================
+--------------------------------------------
 
 We ran the whole of ``signoff/iso_engine.toml`` on top-route-6b, a
 development layout: top-route-4's global route taken through only two
@@ -12,7 +70,7 @@ about 17 minutes, DRC included (the kit's main rules, as a release takes
 them at this size).
 
 Verdict and checks
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The run ends in SIGNOFF FAIL. Some of the failures were stale rows of the
 pending list, written before any full run, and the others fall in two
@@ -78,7 +136,7 @@ After the two configuration changes, ``--only crossings,equiv`` and
 ``--only rtl`` on the same layout left only the stale pending rows.
 
 Our own checks on the same layout
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +177,7 @@ tile's share is fixed by the signed-off tile (its SDC gives ``rst_n`` 4.0 ns
 after the clock).
 
 Gate simulation at start-up seed 3
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gate simulation starts registers without a reset from random values,
 and the tiles run as their RTL inside the top's netlist. At seed 3 the top's

@@ -19,9 +19,9 @@ SRAM_CORE = SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 
 def results(level):
-    # The top's final layout comes from its timing ECO, in the flow variant eco
-    variant = "eco" if level == "iso_engine" else "base"
-    return ROOT / f"build/{level}/results/ihp-sg13g2/{level}/{variant}"
+    # Both levels' final layouts are finished from the base run (the top's
+    # timing ECO, in the flow variant eco, does not yet route its repair)
+    return ROOT / f"build/{level}/results/ihp-sg13g2/{level}/base"
 
 
 LEVELS = {

@@ -115,6 +115,13 @@ pin_access
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
+# Antenna repair on the global route, as the flow's global-route stage does.
+# Without it, the first detailed route left 550 nets over the antenna ratio,
+# and the 869 diodes of the repair that followed congested the guides so far
+# that the router refused them (DRT-0352).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+
 # Routing, as the base run routes, then antenna repair on the rerouted nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args

@@ -1,8 +1,13 @@
 # Top level flow targets, run in build/iso_engine
 TOP_WORK ?= $(BUILD)/iso_engine
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/base
-# The final layout is the timing ECO's, in the flow variant eco
-TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/eco
+# The timing ECO works in the flow variant eco. It does not yet route its
+# repair (runs/top_route.rst), so the final layout is finished from the base
+# run's routed database; TOP_FINAL_VARIANT = eco finishes the ECO's instead.
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/eco
+TOP_FINAL_VARIANT ?= base
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/$(TOP_FINAL_VARIANT)
+TOP_FINAL_ROUTE = $(if $(filter eco,$(TOP_FINAL_VARIANT)),$(TOP_ECO),$(TOP_RESULTS))/5_route.odb
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_HOOKS = $(ROOT)/flow/iso_engine
 TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDIR=/tmp \
@@ -30,7 +35,7 @@ TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TO
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS OR_SEED MAX_REPAIR_ANTENNAS_ITER_DRT
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS OR_SEED MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT
 
 top_hash = $(call stage_stamp,$(TOP_FLOW_MAKE),$(filter-out TOP_%,$(MAKEOVERRIDES)),$(1),$(2))
 
@@ -98,13 +103,12 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The last misses are repaired on the routed database, and the result is
-# finished and streamed out in the variant eco
-$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
+# The last misses are repaired on the routed database in the variant eco
+$(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
 	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route.odb $(TOP_STAMPS)/gds.sha256
-	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL_ROUTE) $(TOP_STAMPS)/gds.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-finish do-gds
 
 $(TOP_WORK)/iso_engine_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS)/picture.tcl $(TOP_HOOKS)/picture.py
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/picture.tcl RUN_LOG_NAME_STEM=3_picture
@@ -118,7 +122,7 @@ top-groute: $(TOP_RESULTS)/3_groute.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-eco: $(TOP_FINAL)/5_route.odb
+top-eco: $(TOP_ECO)/5_route.odb
 top-gds: $(TOP_FINAL)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
 
@@ -127,7 +131,7 @@ top-picture: $(TOP_WORK)/iso_engine_placed.png
 top-routed-picture: $(ROOT)/runs/iso_engine_routed.png
 
 $(ROOT)/runs/iso_engine_routed.png: $(TOP_FINAL)/6_final.gds
-	convert $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/eco/final_all.webp.png \
+	convert $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/$(TOP_FINAL_VARIANT)/final_all.webp.png \
 	  -resize 800x -colors 48 -strip $@
 
 # Timing views and abstract of the finished top, one corner a session: with
@@ -140,7 +144,7 @@ top-views: $(TOP_VIEWS)/iso_engine.lef
 
 $(TOP_VIEWS)/iso_engine.lef: $(TOP_FINAL)/6_final.gds
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(TOP_FLOW_MAKE) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \

@@ -11,10 +11,12 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its own sign-off run
 gives SIGNOFF PASS (run tile-route-4, recorded in `runs/signoff.csv`, and again at the RTL freeze;
-picture in `runs/iso_tile_routed.png`). The top meets timing after placement (-0.01 ns, within
-the 5% bar) and routes globally without overflow, but no placement of it has finished detailed
-routing yet. Its whole sign-off run and our own checks have been made once, on a development
-layout that stops after two routing passes (top-route-6b, `runs/top_signoff.rst`, picture in
+picture in `runs/iso_tile_routed.png`). The top (run top-route-9) is routed to GDS with no
+router, DRC, LVS or antenna violations. Its whole sign-off run misses on timing (setup by 1.66 ns
+on merge paths, hold by 0.084 ns), on slew and capacitance of long nets, and on clock slew at eight
+clock pins (159 ps against 150 ps); the other checks pass, the gate simulation of both netlists
+too. The timing ECO that should repair them does not yet route its repair, so the
+top is finished without it (`runs/top_route.rst`, `runs/top_signoff.rst`, picture in
 `runs/iso_engine_routed.png`). See Status.
 
 ## RTL freeze
@@ -50,11 +52,12 @@ sign-off run). The outline figures for the floorplan are:
 | Top global-route overflow | none | none (30% of the derated tracks in use) | top-route-1 |
 | Top placement density | | 0.50: the merge fills the spine (0.11 signal pins per um2 in its densest 50 um bin, 0.27 at 0.60) | top-route-7 |
 | Top global-route overflow at density 0.50 | none | none (36% of the derated tracks in use) | top-route-7 |
-| Top detailed routing | no violations | not finished: top-route-4's placement stalled at 566 violations after 13 passes, nearly all in the merge's clumps | top-route-6 |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.18 ns, hold -0.059 ns on a development layout with unfinished routing and no ECO | top-route-6b |
+| Top detailed routing | no violations | no violations after ten passes (22 minutes) and no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns, merge paths), hold -0.084 ns; no timing ECO, since the ECO stage does not yet route its repair | top-route-9 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 2.89 to 4.38 ns at the slow corner (development layout) | top-route-6b, `make flat-timing` |
 | Idle power | at most 15% of full load | 6.69% (6.847 of 102.340 mW, standard cells, typical corner; development layout) | top-route-6b, `make idle-power` |
-| Top static IR drop | at most 1.0% | 0.26% (3.1 mV; development layout) | top-route-6b, sign-off |
+| Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
+| Top power, workload at the typical corner | | 74.85 mW (55.51 mW of it in the SRAMs) | top-route-9, sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
