@@ -54,7 +54,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top global-route overflow at density 0.50 | none | none (36% of the derated tracks in use) | top-route-7 |
 | Top detailed routing | no violations | no violations after ten passes (22 minutes) and no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns, merge paths), hold -0.084 ns; no timing ECO, since the ECO stage does not yet route its repair | top-route-9 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.89 to 4.38 ns at the slow corner (development layout) | top-route-6b, `make flat-timing` |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 3.01 to 5.92 ns at the slow corner: over the limit at flops inside the tiles, whose clock gates drive the tiles' clock pins unbuffered | top-route-9, `make flat-timing` |
 | Idle power | at most 15% of full load | 6.69% (6.847 of 102.340 mW, standard cells, typical corner; development layout) | top-route-6b, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
 | Top power, workload at the typical corner | | 74.85 mW (55.51 mW of it in the SRAMs) | top-route-9, sign-off |
@@ -124,33 +124,30 @@ levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench with te
 four-lane test (now with the framing run), coverage (in CI through the sign-off command: 100% of
 lines and 99.6% of branches at the top, no exclusions) and mutants at both levels (top: 29 of 30 and
 19 of 20 control mutants caught), constraints by mode, the tile from RTL to a signed-off GDS
-(SIGNOFF PASS again at the RTL freeze), and the top through placement within 5% of the period
-(-0.01 ns), its clock tree and a global route without overflow. The top's early sign-off run and
-its flow through placement are in CI.
+(SIGNOFF PASS again at the RTL freeze), and the top through placement, clock tree (with the SRAMs
+clocked early, as planned), global route without overflow and detailed routing with no router,
+DRC, LVS or antenna violations, finished to GDS (top-route-9). The top's early sign-off run and its
+flow through placement are in CI.
 
 Open, each with its reason in `signoff/pending`:
-- the top has no clean detailed route yet. At a placement density of 0.60 the merge sat in
-  clumps in the middle of the spine, and detailed routing stalled there at 566 violations after
-  13 passes (top-route-6). The flow now places at 0.50, where the merge fills the spine; that run
-  (top-route-7) reached global route without overflow and was stopped for the last RTL change.
-  top-route-8 repeats it on the frozen RTL, and its detailed routing, timing ECO and GDS are still
-  to come (`runs/top_route.rst`);
-- the top's whole sign-off run has been made once, on the development layout top-route-6b (two
-  routing passes, no antenna repair after routing, no ECO). Its misses are the unfinished routing
-  (routing, DRC, LVS, antennas), slack, slew and capacitance on that layout, the clock slew of four
-  bank flops, the reset bypass in shift, and a stop of the synthesized netlist's gate simulation
-  at start-up seed 3. The run also found gaps that are now mended: the top's clock-domain
-  crossings and the tiles' scan inputs in the equivalence checks (configuration), and the tiles'
-  clocks during reset, whose gates were shut so that the tiles' RTL in the gate simulation never
-  saw its clear (RTL, b8d82f7) (`runs/top_signoff.rst`);
+- the top's timing. Its whole sign-off run on top-route-9 (`runs/top_signoff.rst`) misses setup
+  by 1.66 ns on merge paths whose wires the router detoured (up to 0.6 pF on a 517 um two-pin
+  net), hold by 0.084 ns, the slew and capacitance limits on those long nets, the reset bypass in
+  shift (-0.26 ns), and clock slew at eight clock pins (159 ps against 150 ps). Every other check
+  passes, the gate simulation of both netlists among them;
+- the timing ECO (`make top-eco`), which should repair those misses on the routed database,
+  does not yet route its repair: the router cannot read back some of its own wires, an incremental
+  route of the changed nets did not end, and a full route of the repaired top stops when antenna
+  repair congests the guides (DRT-0352). Five tries are in `runs/top_route.rst`. The top is
+  therefore finished from the base run (`TOP_FINAL_VARIANT = base`);
+- the clock insertion delay reaches 5.92 ns (limit 5.1 ns) at flops inside the tiles: each tile's
+  clock gate drives the wire to the tile's clock pin unbuffered;
 - the checks of our own have each been seen to fail on a bad input (`make flat-timing-fails`,
   `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`, `topmetal2-spacing-fails`,
-  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-6b: the scan flush and
-  TopMetal2 spacing pass, insertion delay (4.38 ns) and idle power (6.69%) are within their
-  limits, flat timing shows the layout's slack, and the strict antenna deck finds 258 gates over
-  the ratio. Flat timing and idle power also fail on one unloaded OR gate without parasitics,
-  which the ECO stage now removes. Neither level's SDC limits clock-path slew, so no clock-pin
-  slew measurement is due.
+  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-9: the scan flush passes
+  (seven chains, 11,870 flops), flat timing shows the slack above and the insertion delay, and
+  flat timing and idle power fail on one unloaded OR gate without parasitics, which only the ECO
+  removes. Neither level's SDC limits clock-path slew, so no clock-pin slew measurement is due.
 
 Known weaknesses that pass their bars: two of the top's drawn mutants survive the bench. One holds
 the bank gate enable open, which only costs power and shows at no port. The other lets a tile take
