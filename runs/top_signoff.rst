@@ -56,6 +56,36 @@ Metal2 to Metal5; placement estimated 0.09 pF for it. The sign-off's slow
 corner also takes the extraction's capacitance times 1.12. These are the
 misses that the timing ECO is for.
 
+Our own checks on top-route-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan flush (``make scan-flush-top``)
+     - pass: seven chains, 11,870 flops with the tiles', 0s and 1s through
+       each
+   * - flat timing (``make flat-timing``)
+     - fail: setup -1.66 ns (func, slow, 411 endpoints with the tiles' own),
+       -1.86 ns in shift from ``rst_n`` into the tiles' control flops; hold
+       -0.016 ns (slow) from bank 2's read register into tile 2, -0.069 ns
+       (fast) from the merge into the sequencer's scan inputs; one driver
+       without parasitics (``clock_gate_test_enable_or``)
+   * - clock insertion delay (in flat timing)
+     - fail: 3.01 to 5.92 ns at the slow corner, over 5.1 ns at flops inside
+       the tiles; on ``u_tile_0``'s path its clock gate (sg13g2_slgcp_1)
+       drives 163 fF to the tile's clock pin with 1.03 ns of slew and 0.85 ns
+       of delay
+   * - idle power (``make idle-power``)
+     - 8.527 of 103.169 mW, 8.27% against 15%; the run fails on the one
+       driven net without parasitics
+   * - TopMetal2 spacing (``make topmetal2-spacing``)
+     - pass: no violation
+   * - strict antenna deck (``make strict-antenna``)
+     - pass at both levels: no gate over a ratio of 200
+
 First sign-off run of the top (top-route-6b)
 --------------------------------------------
 

@@ -55,7 +55,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top detailed routing | no violations | no violations after ten passes (22 minutes) and no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns, merge paths), hold -0.084 ns; no timing ECO, since the ECO stage does not yet route its repair | top-route-9 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 3.01 to 5.92 ns at the slow corner: over the limit at flops inside the tiles, whose clock gates drive the tiles' clock pins unbuffered | top-route-9, `make flat-timing` |
-| Idle power | at most 15% of full load | 6.69% (6.847 of 102.340 mW, standard cells, typical corner; development layout) | top-route-6b, `make idle-power` |
+| Idle power | at most 15% of full load | 8.27% (8.527 of 103.169 mW, standard cells, typical corner); the check fails on one unloaded OR gate without parasitics | top-route-9, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
 | Top power, workload at the typical corner | | 74.85 mW (55.51 mW of it in the SRAMs) | top-route-9, sign-off |
 
@@ -144,10 +144,10 @@ Open, each with its reason in `signoff/pending`:
   clock gate drives the wire to the tile's clock pin unbuffered;
 - the checks of our own have each been seen to fail on a bad input (`make flat-timing-fails`,
   `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`, `topmetal2-spacing-fails`,
-  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-9: the scan flush passes
-  (seven chains, 11,870 flops), flat timing shows the slack above and the insertion delay, and
-  flat timing and idle power fail on one unloaded OR gate without parasitics, which only the ECO
-  removes. Neither level's SDC limits clock-path slew, so no clock-pin slew measurement is due.
+  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-9: the scan flush
+  (seven chains, 11,870 flops), TopMetal2 spacing and the strict antenna deck pass, idle power is
+  8.27% of full load, flat timing shows the slack above and the insertion delay, and flat timing
+  and idle power fail on one unloaded OR gate without parasitics, which only the ECO removes. Neither level's SDC limits clock-path slew, so no clock-pin slew measurement is due.
 
 Known weaknesses that pass their bars: two of the top's drawn mutants survive the bench. One holds
 the bank gate enable open, which only costs power and shows at no port. The other lets a tile take
