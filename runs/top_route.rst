@@ -219,8 +219,9 @@ To run the top's sign-off once before a clean route exists, top-route-6b
 takes top-route-4's global route through only two detailed-routing passes
 (28,816 violations), with no antenna repair after routing and no timing ECO,
 and finishes it to GDS. It is a development layout, not the flow's result.
-Its sign-off run is described in ``top_signoff.rst``, and its layout is in
-``iso_engine_routed.png``, where the router's markers cover the merge.
+Its sign-off run is described in ``top_signoff.rst``. The picture
+``iso_engine_routed.png`` now shows top-route-9's layout, which has no
+router markers.
 
 Early SRAM clocks (top-route-9)
 -------------------------------

@@ -7,7 +7,7 @@ scanned by six copies of the hardened tile `iso_tile`, one per 12-column phi str
 the tiles' kept lists into the event's eight candidates. It is a hard macro on IHP SG13G2 at
 140 MHz, with a 40 MHz slow-control register port, full scan and a March C- memory test.
 
-![Placed top level, run top-route-7](runs/iso_engine_placed.png)
+![Routed top level, run top-route-9](runs/iso_engine_routed.png)
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its own sign-off run
 gives SIGNOFF PASS (run tile-route-4, recorded in `runs/signoff.csv`, and again at the RTL freeze;
