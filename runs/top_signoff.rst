@@ -12,7 +12,9 @@ Six jobs; about 25 minutes, DRC included.
 
 The run ended in SIGNOFF FAIL, and the failures were only rows of the pending
 list that had nothing left to hold: gatesim, routing, antenna, drc and lvs
-pass on this layout, and those rows are removed. What stays open:
+pass on this layout, and those rows are removed. A second whole run with the
+pending list so amended ended SIGNOFF OPEN: 27 checks pass; slack, clocks,
+electrical and record stay open. What stays open:
 
 .. list-table::
    :header-rows: 1

@@ -130,7 +130,8 @@ DRC, LVS or antenna violations, finished to GDS (top-route-9). The top's early s
 flow through placement are in CI.
 
 Open, each with its reason in `signoff/pending`:
-- the top's timing. Its whole sign-off run on top-route-9 (`runs/top_signoff.rst`) misses setup
+- the top's timing. Its whole sign-off run on top-route-9 (`runs/top_signoff.rst`) ends SIGNOFF
+  OPEN, with 27 checks passed. It misses setup
   by 1.66 ns on merge paths whose wires the router detoured (up to 0.6 pF on a 517 um two-pin
   net), hold by 0.084 ns, the slew and capacitance limits on those long nets, the reset bypass in
   shift (-0.26 ns), and clock slew at eight clock pins (159 ps against 150 ps). Every other check
