@@ -126,8 +126,9 @@ lines and 99.6% of branches at the top, no exclusions) and mutants at both level
 19 of 20 control mutants caught), constraints by mode, the tile from RTL to a signed-off GDS
 (SIGNOFF PASS again at the RTL freeze), and the top through placement, clock tree (with the SRAMs
 clocked early, as planned), global route without overflow and detailed routing with no router,
-DRC, LVS or antenna violations, finished to GDS (top-route-9). The top's early sign-off run and its
-flow through placement are in CI.
+DRC, LVS or antenna violations, finished to GDS (top-route-9), with its LEF, its Liberty views
+(one corner a session) and the hand-off set built from it (`make handoff`). The top's early
+sign-off run and its flow through placement are in CI.
 
 Open, each with its reason in `signoff/pending`:
 - the top's timing. Its whole sign-off run on top-route-9 (`runs/top_signoff.rst`) ends SIGNOFF
