@@ -328,9 +328,15 @@ On the flow's own extraction the routed top stood at setup -0.96 ns (TNS
      - as 3
      - as 4, with antenna repair on the global route first
      - the router refused the repaired guides (DRT-0352)
+   * - 6
+     - as 3
+     - as 5, with 100 extra global-route iterations in place of 30
+     - global route without overflow (37.7% of the derated tracks); its
+       antenna repair (605 nets; 469 jumpers and 359 diodes) left no
+       violation, and the router took the guides. Its detailed routing had
+       not ended when this record was written
 
 The repair itself is cheap (ten minutes with extraction); the routing of it
 is what is open. The flow therefore finishes the top from the base run's
-routed database (``TOP_FINAL_VARIANT = base``), and ``make top-eco`` stays
-for the next try: a global route of the repaired top that ends without
-overflow before the antenna repair, or an antenna repair by diodes alone.
+routed database (``TOP_FINAL_VARIANT = base``), and ``make top-eco`` carries
+the sixth try's settings for the next run.

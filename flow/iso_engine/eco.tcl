@@ -112,9 +112,14 @@ puts "ECO: wires of $cleared nets removed"
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/groute_layers.tcl
 pin_access
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
+# With the stock 30 extra iterations this global route kept an overflow of
+# one in two gcells, and the antenna repair after it congested the guides so
+# far that the router refused them (DRT-0352); with 100 it ends without
+# overflow (37.7% of the derated tracks).
+#
 # Antenna repair on the global route, as the flow's global-route stage does.
 # Without it, the first detailed route left 550 nets over the antenna ratio,
 # and the 869 diodes of the repair that followed congested the guides so far

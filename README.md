@@ -140,7 +140,8 @@ Open, each with its reason in `signoff/pending`:
 - the timing ECO (`make top-eco`), which should repair those misses on the routed database,
   does not yet route its repair: the router cannot read back some of its own wires, an incremental
   route of the changed nets did not end, and a full route of the repaired top stops when antenna
-  repair congests the guides (DRT-0352). Five tries are in `runs/top_route.rst`. The top is
+  repair congests the guides (DRT-0352). A sixth try, with more global-route iterations, ends its
+  global route without overflow and gets past that stop. The tries are in `runs/top_route.rst`. The top is
   therefore finished from the base run (`TOP_FINAL_VARIANT = base`);
 - the clock insertion delay reaches 5.92 ns (limit 5.1 ns) at flops inside the tiles: each tile's
   clock gate drives the wire to the tile's clock pin unbuffered;
