@@ -67,3 +67,8 @@ max = 63
 figure = "latency_six_lane_equivalent_cycles"
 value = "bench_latency_cycles - 10 * (6 - bench_seed_positions)"
 max = 22
+
+# Outline fixed at RTL freeze: 2,336.04 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5457083

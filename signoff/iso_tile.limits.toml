@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.21]
+
+# Outline fixed at RTL freeze: 869.76 x 434.70 um, 1:2, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 378085
