@@ -155,3 +155,4 @@ four-state-fails:
 include flow/common/stamps.mk
 include flow/iso_tile/iso_tile.mk
 include flow/iso_engine/iso_engine.mk
+include flow/handoff.mk
