@@ -53,8 +53,9 @@ channels of the three west units, and no pin sits beside a tile. ``tower_valid``
 ``tower_first`` are in the middle span, nearest the centre of the spine. The south pins lie under the
 spine between x 895 and 1,437 um.
 
-Several inputs carry a long wire inside the block, because the tower bus crosses the west column on
-Metal5 over the SRAMs before it reaches its first buffer. The chip's drivers see these capacitances:
+Several inputs carry a long wire inside the block. Each ``tower_`` pin is wired across the west
+column, about 0.9 mm, to its input buffer at the edge of the spine. The chip's drivers see these
+capacitances:
 
 .. list-table::
    :header-rows: 1
