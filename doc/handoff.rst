@@ -1,0 +1,216 @@
+=====================================
+Tower isolation engine: hand-off set
+=====================================
+
+Chip integration receives ``iso_engine`` as a hard macro, together with the views of the hardened
+tile ``iso_tile`` that it contains. The set holds, for both levels, the layout, the abstract, the
+timing views at three corners, the final netlists, the parasitics at the two RC corners of sign-off
+and the constraints of the ``func`` and ``shift`` modes. Every file is listed in a manifest with its
+size, SHA-256, the run that made it and the commit that its sources are at.
+
+Contents
+========
+
+The set has one folder for each level, ``iso_engine/`` and ``iso_tile/``, with the files below
+(shown for the top). ``manifest.tsv`` and ``SHA256SUMS`` sit beside the two folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``iso_engine.gds``
+     - the final layout, with the six tiles and twelve SRAM macros merged in. The tile's own GDS is
+       the one merged into the top.
+   * - ``iso_engine.lef``
+     - abstract with signal pins, supply pins on TopMetal1 and TopMetal2, and obstructions
+   * - ``iso_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views at 1.08 V and 125 C, at 1.20 V and 25 C, and at 1.32 V and -40 C, each written
+       in a session with only its own corner loaded
+   * - ``iso_engine.v``, ``iso_engine_pg.v``
+     - final netlist without and with supply pins, written from the final database
+   * - ``iso_engine_max.spef``, ``iso_engine_min.spef``
+     - parasitics at the maximum and minimum RC corners
+   * - ``iso_engine_func.sdc``, ``iso_engine_shift.sdc``, ``iso_engine.sdc``
+     - constraints of each mode, and the file of clocks, ports and exceptions that both read
+
+The manifest has one row for each file, with the columns ``file``, ``bytes``, ``sha256``, ``run`` and
+``commit``. The commit is the newest one, up to the checked-out commit, whose sources equal those
+that the layout was built from. For a layout this is found from the content hashes that the flow
+stamps record for each stage. For a constraint file it is the newest commit that holds the same
+content. The manifest is not written when the sources of a layout are in no commit.
+
+Building the set
+================
+
+``make handoff`` builds both levels to GDS and their views if they are out of date, then writes the
+set into ``build/handoff``. The run name goes into the manifest, so a release run names itself.
+
+.. code-block:: sh
+
+   make handoff HANDOFF_RUN=top-route-9 HANDOFF_TILE_RUN=tile-route-4
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Variable
+     - Meaning
+   * - ``HANDOFF``
+     - folder of the set (default ``build/handoff``)
+   * - ``HANDOFF_WORK``
+     - folder of the DEF files and the check reports, which are not part of the set (default
+       ``build/handoff_work``)
+   * - ``HANDOFF_RUN``
+     - run name of the top's files (default ``handoff-`` and the short commit hash)
+   * - ``HANDOFF_TILE_RUN``
+     - run name of the tile's files (default ``HANDOFF_RUN``)
+   * - ``HANDOFF_LAYOUTS``
+     - the targets that build the layouts and views. Set it empty to take the results as they
+       stand, with nothing rebuilt.
+
+Note that a setting given to make is normally hashed into every stage stamp, which would restart
+both flows. The ``HANDOFF_`` settings are kept out of the stamps for that reason.
+
+RC corners of the SPEF
+======================
+
+The flow's final report extracts the routed layout with OpenRCX and the kit's
+``IHP_rcx_patterns.rules``, which are nominal only. Sign-off derives its corners from that same
+extraction: capacitance times 1.12 for the maximum RC corner and times 0.88 for the minimum RC
+corner, with resistance unscaled. We derive the two SPEF files the same way, by writing
+``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF`` into the header of the nominal file. Every capacitance
+in the file, coupling included, counts in that unit. The slow view goes with the maximum RC file and
+the fast view with the minimum RC file.
+
+The top's SPEF holds the top's own nets only. Inside the tiles, each tile's SPEF is read once for
+every instance (``u_tile_0`` to ``u_tile_5``) with ``read_spef -path``.
+
+What the views leave out
+========================
+
+Abstract
+   The pins carry no antenna values. A chip net that ends on a block pin can therefore break the
+   antenna rule in the GDS while the router's check passes. The top protects the tile's pins the
+   same way, with a diode beside each tile input and each gate that a tile output drives.
+   Obstructions cover each metal layer that the layout uses over its whole extent, from Metal1 to
+   TopMetal2 at the top and from Metal1 to Metal5 at the tile, so no chip wiring may run over the
+   top.
+
+Timing views
+   They are written from the nominal extraction at every corner, without derates or clock
+   uncertainty. Input arcs are scalar setup and hold constraints. They were computed with the
+   ``sg13g2_buf_2`` driver that the block's constraints put on every input, and do not change with
+   the slew at the pin. Each output has one clock-to-output arc against load, which serves for the
+   earliest arrival as well. The clock pins carry the insertion delay as clock tree arcs. OpenSTA
+   takes them off the data arcs and adds them back only on a propagated clock, so with an ideal
+   clock at the block's pin every arc comes out short by the insertion delay. At the top,
+   ``test_mode`` has no arc, ``scan_en`` has hold arcs only, and the resets have setup arcs only,
+   because the flow's constraints time these ports with exceptions. Paths between ``clk`` and
+   ``sc_clk`` stay inside the block and are not in the views.
+
+Netlists
+   Fill cells are left out. Antenna diodes stay in, because the SPEF names them. In the netlist with
+   supply pins the SRAMs' ``VDDARRAY!`` is joined to ``VDD``.
+
+Constraints
+   The mode files read ``iso_engine.sdc``, which gives the port budgets against the mean clock
+   arrival through ``at_mean_arrival`` from the sign-off installation (``/opt/signoff/sdc.tcl``). A
+   timer without that file cannot read them as they are.
+
+Checks of the views
+===================
+
+Sign-off already compares several views with the layout, and we do not repeat those comparisons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Agreement
+     - Checked by
+   * - GDS and final database have the same cells, wires and vias
+     - sign-off ``drc`` and ``lvs``, items ``gds/cells`` and ``gds/wires``
+   * - the tile and SRAM layouts merged into the top equal their own GDS
+     - sign-off ``lvs``, item ``gds/macros``
+   * - the top's ports have labels in the GDS, on the nets of the database
+     - sign-off ``lvs``, items ``ports`` and ``top/iso_engine``
+   * - the tile's LEF pins have labels in the tile's GDS
+     - sign-off ``lvs`` at the top, item ``cell_pins``
+   * - the tile's LEF is the one the top was built with, and its Liberty views and RTL have its pins
+       and directions
+     - sign-off ``macros``, items ``lef``, ``liberty`` and ``model``
+   * - corners and their RC files
+     - sign-off ``corners``
+   * - each LEF's pins (names, directions, layers, shapes, sides) and obstructions against the DEF
+       written from the final database and against the GDS, at both levels
+     - ``make handoff-check``, pin check
+   * - each slow and fast Liberty view against the timing of the final netlist with the SPEF of its
+       corner, at both levels
+     - ``make handoff-check``, timing check
+
+The pin check requires the same pin shapes, exactly, in the LEF, the DEF and the GDS pin layers, a
+GDS label on a shape of each pin, every signal pin on one edge of the die and on the side that the
+integration notes give it (tower bus west, candidates east, all else south, and every tile pin
+south), and obstructions and pins over the extent of each metal layer of the GDS.
+
+The timing check times the boundary twice in OpenSTA, once with the final netlist and the SPEF of
+the corner and once with the Liberty view in a wrapper, with the same clocks, an ``sg13g2_buf_2``
+driving each input and 10 fF on each output, all taken from the flow's final constraints. Both
+runs propagate the clocks. For every input we compare setup and hold slack from the pin at the
+clock edge, and for every output the latest and earliest arrival, per clock and per edge. The
+tolerance is 50 ps (0.7% of the 7.14 ns period). Ports that the constraints time only with
+exceptions (the resets, ``scan_en`` and ``test_mode`` at the top) are left out, as are the clock
+pins. The sample is every scalar port and the first, middle and last bit of each bus. The typical
+view is not compared.
+
+``make handoff-check-fails`` shows that both checks reject broken views. It moves, renames,
+re-layers and mirrors to the north edge the tile's ``clk`` pin in copies of the tile's LEF, and
+drops an obstruction layer, and expects the matching group of the pin check to fail. It makes
+``reg_ack``'s arcs 0.2 ns late and drops ``reg_wdata[8]``'s arcs in copies of the top's slow view,
+and expects the timing check, which passes the written view on those ports, to report them. An
+empty LEF and a missing SPEF stop the checks.
+
+Results on top-route-9
+======================
+
+Both pin checks pass: 377 pins and 504 pin shapes at the top, 239 pins and 248 shapes at the tile.
+The timing check fails at both levels and is kept as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Level, corner
+     - Arcs
+     - Misses
+     - Largest differences, view against layout
+   * - top, slow
+     - 140
+     - 84
+     - ``tower_data[0]`` hold 483 ps optimistic, setup 466 ps pessimistic. ``cand_phi[3]`` and
+       ``scan_out[6]`` latest arrival 258 ps optimistic.
+   * - top, fast
+     - 140
+     - 80
+     - ``tower_valid`` hold 270 ps optimistic, setup 294 ps pessimistic. ``scan_out[6]`` earliest
+       arrival 112 ps optimistic.
+   * - tile, slow
+     - 122
+     - 11
+     - ``row_first`` hold 96 ps optimistic
+   * - tile, fast
+     - 122
+     - 3
+     - ``row_first`` setup 57 ps pessimistic
+
+The misses have two causes. The views are written from the nominal extraction, so at the maximum
+RC corner the top's clock-to-output arcs of ``clk`` are 130 to 260 ps early, and at the minimum RC
+corner 55 to 110 ps late. The inputs with long wires inside the block (the tower bus, the ``clk``
+scan inputs and the tile's ``row_first`` and ``row_valid``) miss with setup pessimistic and hold
+optimistic by the same amount, and they miss as well when the check is given the nominal SPEF. Their arcs already hold the delay of the
+``sg13g2_buf_2`` that the constraints drive each input with, into the port's wire of about 0.2 pF,
+and a chip timer adds its own driver's delay again. Until the views are written from the corner's
+SPEF and the inputs are buffered at the pins, the chip must not take the hold of the tower and scan
+inputs from the slow and fast views.
