@@ -223,8 +223,10 @@ other. The chip must keep the two clocks unrelated in its own constraints, in sh
 
 ``clk`` enters on the south edge, runs up a trunk in the spine to a root at the centre of the die
 and fans out through 13 root clock gates. The block is a leaf of the chip's clock tree at its
-``clk`` pin. The Liberty views carry the block's insertion delay in every port arc, so the chip times
-its ports with the views.
+``clk`` pin. The Liberty views carry the block's insertion delay as clock-tree arcs on the clock
+pins, so the chip must time the ports with propagated clocks. With an ideal clock at the pin every
+arc comes out short by the insertion delay (*Tower isolation engine: hand-off set*, section What the
+views leave out).
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +273,10 @@ its ports with the views.
      - 0.001
      - top-route-9, sign-off
 
-The views count from an ideal edge at the pin and the sign-off from the input of the driver, which
-sees the pin's 0.19 pF. The two have not been reconciled with each other, so the chip should take
-its port timing from the Liberty arcs and not rebuild it from these figures. The insertion delay over
-5.1 ns is a known miss (see `Known misses`_).
+The views count from an ideal edge at the pin and are written from the nominal extraction. The
+sign-off counts from the input of the driver, which sees the pin's 0.19 pF, and uses the maximum RC
+extraction at the slow corner. The two sets of figures have not been reconciled with each other.
+The insertion delay over 5.1 ns is a known miss (see `Known misses`_).
 
 Inside the block every path was closed with a clock uncertainty of 0.21 ns for setup and 0.05 ns for
 hold, on both clocks, and with 5% on-chip-variation derates on cells and wires. The jitter of the
@@ -428,8 +430,12 @@ The worst slack at each group of ports in the sign-off run is:
      - -0.261 (into the tiles' ``rst_n``), -0.120 (recovery)
      - 
 
-The Liberty views are written from the same layout, so a chip timing run with them shows these
-misses as well.
+These are the block's own figures at the sign-off's RC corners. The Liberty views are written from
+the nominal extraction, and their hold arcs at the tower inputs and the ``clk`` scan inputs are
+optimistic by up to 483 ps at the slow corner and 270 ps at the fast corner (*Tower isolation
+engine: hand-off set*, section Results on top-route-9). A chip timing run with the views therefore
+need not show the hold misses above. Until the views are written from the corners' own extraction,
+the chip must meet the hold of those inputs from this table and not from the views.
 
 Register port and memory test
 =============================
@@ -544,11 +550,13 @@ Hand-off set
 ============
 
 The hand-off set holds, for both levels, the GDS (the top's with the tiles and SRAMs merged in), the
-LEF, the Liberty views at the slow, typical and fast corners, the final netlists, the SPEF and the
-SDC of the ``func`` and ``shift`` modes, with a manifest. ``make handoff`` builds it from the
-finished layouts. Its contents, the manifest, the RC corners of the SPEF and what each view leaves
-out are described in the document *Tower isolation engine: hand-off set*. The set of top-route-9 was
-built from the same database as every figure here.
+LEF, the Liberty views at the slow, typical and fast corners, the final netlists with and without
+supply pins, the SPEF at the maximum and minimum RC corners and the SDC of the ``func`` and
+``shift`` modes. A manifest gives each file's size, SHA-256, run and source commit.
+``make handoff`` builds the set, and ``make handoff-check`` holds its LEF and Liberty views to the
+layout. Their contents, the RC corners of the SPEF, what each view leaves out and the checks'
+results are described in *Tower isolation engine: hand-off set*. The set of top-route-9 comes from
+the same database as every figure here.
 
 Known misses
 ============
@@ -614,3 +622,4 @@ Not measured
 * Antennas on chip nets into the block's inputs.
 * Capture in scan test.
 * The agreement of the Liberty views' clock-tree path with the sign-off's clock arrivals.
+* Port timing of the typical Liberty view against the layout.
