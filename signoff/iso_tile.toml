@@ -14,6 +14,14 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The tile alone, with row traffic that the top never sends: stray rows, rows after row 19,
+# restarts and settings that change away from row 4
+[[extra_bench]]
+top = "tile_tb"
+files = ["tests/tile/tile_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+case=tile_rows"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/iso_tile_func.sdc"]

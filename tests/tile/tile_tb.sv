@@ -1,13 +1,13 @@
 `include "iso_config.svh"
 `timescale 1ns / 1ps
 
-// Tile unit testbench: replays row traffic and checks each kept list and its timing
+// Tile testbench: replays a row traffic case and checks each kept list and its timing
 module tile_tb;
 
   localparam int STIMULUS_MAX = 1 << 20;
   localparam int EXPECT_MAX   = 1 << 15;
 
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         row_valid;
   logic         row_first;
@@ -25,10 +25,14 @@ module tile_tb;
   logic [147:0] stimulus [STIMULUS_MAX];
   // {edge, best_et, best_iso, best_eta, best_phi}
   logic [127:0] expected [EXPECT_MAX];
+  // {cycles, events}
+  logic [31:0]  counts [2];
 
   // Checker state
-  string       stimulus_file;
-  string       expect_file;
+  real         period_ns = 7.14;
+  string       case_dir;
+  string       case_name;
+  string       base;
   int          cycles;
   int          events;
   int          next_event;
@@ -57,9 +61,16 @@ module tile_tb;
     .scan_out      (scan_out)
   );
 
-  initial begin
-    clk = 1'b0;
-    forever #3.57 clk = ~clk;
+  initial begin : clock
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.14;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin : watchdog
+    #(2.0e6);
+    $display("ERROR: watchdog, the run did not finish within 2 ms");
+    $display("BENCH FAIL");
+    $finish;
   end
 
   task automatic drive(input int line);
@@ -71,15 +82,24 @@ module tile_tb;
     row_data      = stimulus[line][127:0];
   endtask
 
-  initial begin
-    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("expect=%s", expect_file)
-        || !$value$plusargs("cycles=%d", cycles) || !$value$plusargs("events=%d", events)) begin
-      $display("TILE FAIL missing plusargs");
+  // Case files
+  initial begin : main
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "tile_rows";
+    base = {case_dir, "/", case_name};
+    counts[0] = '0;
+    counts[1] = '0;
+    $readmemh({base, ".count.hex"}, counts);
+    cycles = int'(counts[0]);
+    events = int'(counts[1]);
+    if (cycles < 2 || cycles > STIMULUS_MAX || events > EXPECT_MAX) begin
+      $display("ERROR %s.count.hex is missing or out of range", base);
+      $display("BENCH FAIL");
       $finish;
     end
-    $readmemh(stimulus_file, stimulus, 0, cycles - 1);
+    $readmemh({base, ".stimulus.hex"}, stimulus, 0, cycles - 1);
     if (events > 0) begin
-      $readmemh(expect_file, expected, 0, events - 1);
+      $readmemh({base, ".expect.hex"}, expected, 0, events - 1);
     end
 
     next_event = 0;
@@ -89,6 +109,7 @@ module tile_tb;
     held       = '0;
     drive(0);
 
+    // Inputs change a tenth of a nanosecond after each edge and outputs are read there
     for (int edge_index = 1; edge_index < cycles && errors <= 20; edge_index++) begin
       @(posedge clk);
       #0.1;
@@ -139,11 +160,10 @@ module tile_tb;
       $display("ERROR %0d of %0d events checked", next_event, events);
       errors++;
     end
-    if (errors == 0) begin
-      $display("TILE PASS lanes=%0d events=%0d pulses=%0d cycles=%0d", `ISO_SEED_LANES, events, pulses, cycles);
-    end else begin
-      $display("TILE FAIL lanes=%0d errors=%0d", `ISO_SEED_LANES, errors);
-    end
+    $display("%s: lanes %0d, %0d events, %0d pulses, %0d cycles, %0d errors", case_name, `ISO_SEED_LANES,
+             events, pulses, cycles, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
     $finish;
   end
 
