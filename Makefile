@@ -88,18 +88,26 @@ flat-timing-fails:
 	! FLAT_LEVEL=iso_tile FLAT_MODES=func FLAT_CORNERS=slow FLAT_INSERTION_LIMIT=1.2 FLAT_BUILD=build/own_sta/fails_insertion scripts/flat_timing.sh
 	grep -q 'problem clock insertion delay' build/own_sta/fails_insertion/flat_timing.txt
 
-# Idle against full-load standard-cell power on the final layout, from a
-# gate-level simulation of the workload run
+# Full-load and idle power on the final layout at the typical and slow
+# corners, from a gate-level simulation of the workload run
 .PHONY: idle-power idle-power-fails
+IDLE_POWER_BUILD ?= $(BUILD)/own_power
 IDLE_POWER_ARGS ?=
+IDLE_POWER = python3 scripts/idle_power.py --build $(IDLE_POWER_BUILD) \
+  --top-odb $(TOP_FINAL)/6_final.odb --top-spef $(TOP_FINAL)/6_final.spef \
+  --tile-odb $(TILE_RESULTS)/6_final.odb --tile-spef $(TILE_RESULTS)/6_final.spef $(IDLE_POWER_ARGS)
 idle-power:
-	python3 scripts/idle_power.py $(IDLE_POWER_ARGS)
+	$(IDLE_POWER)
 
-# The check must reject an idle figure measured on the load window's activity
+# The check must reject, at every corner, an idle figure measured on the load
+# window's activity, and reject read data left without simulated activity
 idle-power-fails:
-	mkdir -p build/own_power
-	! python3 scripts/idle_power.py $(IDLE_POWER_ARGS) --idle-activity load > build/own_power/idle_power_fails.log
-	grep -q '^FAIL idle power' build/own_power/idle_power_fails.log
+	mkdir -p $(IDLE_POWER_BUILD)
+	! $(IDLE_POWER) --idle-activity load > $(IDLE_POWER_BUILD)/idle_power_fails.log
+	grep -q '^FAIL idle power' $(IDLE_POWER_BUILD)/idle_power_fails.log
+	! grep -q '^PASS idle power' $(IDLE_POWER_BUILD)/idle_power_fails.log
+	! $(IDLE_POWER) --sram-view kit --corners typ_1p20V_25C > $(IDLE_POWER_BUILD)/idle_power_fails_view.log
+	grep -q '^FAIL drivers load' $(IDLE_POWER_BUILD)/idle_power_fails_view.log
 
 # TopMetal2 wide-line spacing (TM2.bR) on the top's final GDS
 .PHONY: topmetal2-spacing topmetal2-spacing-fails

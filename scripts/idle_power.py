@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle against full-load standard-cell power of iso_engine, from a gate-level run of the workload."""
+"""Full-load and idle power of iso_engine at the typical and slow corners, from a gate-level run of the workload."""
 
 import argparse
 import json
@@ -13,18 +13,24 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 TOP_RESULTS = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 TILE_RESULTS = ROOT / "build/iso_tile/results/ihp-sg13g2/iso_tile/base"
 HARNESS = ROOT / "tests/power"
 
-CORNER = "typ_1p20V_25C"
-CELL_LIBERTY = PDK / f"sg13g2_stdcell/lib/sg13g2_stdcell_{CORNER}.lib"
-SRAM_LIBERTY = PDK / f"sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_{CORNER}.lib"
+# The Liberty files that the flow and the sign-off use
+LIBERTY_DIR = FLOW_HOME / "platforms/ihp-sg13g2/lib"
+CORNERS = ("typ_1p20V_25C", "slow_1p08V_125C")
+SRAM_CELL = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_MODELS = [PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-               PDK / "sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+               PDK / f"sg13g2_sram/verilog/{SRAM_CELL}.v"]
 SCOPE = "TOP/iso_engine_tb/dut"
 WINDOWS = ("load", "idle")
 CLOCKS = json.loads((ROOT / "design.json").read_text())["clocks"]
+
+
+def liberty_files(corner):
+    return [LIBERTY_DIR / f"sg13g2_stdcell_{corner}.lib", LIBERTY_DIR / f"{SRAM_CELL}_{corner}.lib"]
 
 
 class CheckError(Exception):
@@ -72,8 +78,9 @@ def estimated_spef(odb, target):
     if fresh(target, [odb]):
         return
     script = target.with_suffix(".tcl")
-    script.write_text(f"read_liberty {CELL_LIBERTY}\nread_liberty {SRAM_LIBERTY}\nread_db {odb}\n"
-                      f"source {Path(os.environ.get('FLOW_HOME', '/opt/orfs/flow'))}/platforms/ihp-sg13g2/setRC.tcl\n"
+    cells, sram = liberty_files(CORNERS[0])
+    script.write_text(f"read_liberty {cells}\nread_liberty {sram}\nread_db {odb}\n"
+                      f"source {FLOW_HOME}/platforms/ihp-sg13g2/setRC.tcl\n"
                       f"estimate_parasitics -placement -spef_file {target}\n")
     run(["openroad", "-exit", "-no_init", "-no_splash", str(script)], target.with_suffix(".log"))
     require(target, "estimated SPEF of the top")
@@ -83,7 +90,8 @@ def cell_models(target):
     # Functions come from the Liberty file. The clock gate is a state table there, so its
     # model is the harness's own, and only cell ports are traced so that each pin gets its activity.
     raw = target.with_name("sg13g2_liberty.v")
-    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func -ignore_miss_data_latch {CELL_LIBERTY}; "
+    liberty = liberty_files(CORNERS[0])[0]
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func -ignore_miss_data_latch {liberty}; "
          f"write_verilog -noattr {raw}"], target.with_suffix(".log"), env=dict(os.environ, TMPDIR="/tmp"))
     modules = re.findall(r"module (\w+)\((.*?)\);\n(.*?)endmodule\n", raw.read_text(), re.S)
     if not modules:
@@ -103,6 +111,22 @@ def cell_models(target):
             lines.append(line)
         text.append(f"module {name}({ports});\n  /* verilator tracing_on */\n" + "\n".join(lines) + "\nendmodule\n")
     write_if_changed(target, "\n".join(text))
+
+
+def sram_power_liberty(corner, build):
+    # OpenSTA leaves an SRAM output and every pin behind it without activity, even where the SAIF
+    # file annotates them, as long as the output hangs on a clock-to-output arc. The power view
+    # turns that one arc (A_CLK to A_DOUT) into a combinational one. No timing is read from it.
+    source = liberty_files(corner)[1]
+    if ARGS.sram_view == "kit":
+        return source
+    text, count = re.subn(r"timing_type\s*:\s*rising_edge\s*;", "timing_type : combinational ;", source.read_text())
+    if count != 1:
+        raise CheckError(f"{source} has {count} clock-to-output arcs, expected exactly one (A_DOUT)")
+    target = build / "liberty" / source.name
+    target.parent.mkdir(exist_ok=True)
+    write_if_changed(target, text)
+    return target
 
 
 def write_if_changed(target, text):
@@ -141,7 +165,7 @@ def run_bench(binary, logfile, windows=()):
     arguments = [str(binary), "+test=workload", f"+period_ns={ARGS.period_ns}"]
     for name, (start, end) in windows:
         # The bench prints its window edges to 0.1 ns
-        arguments.append(f"+window={name},{start - 0.05:.3f},{end - 0.05:.3f},{logfile.parent / name}.raw")
+        arguments.append(f"+window={name},{max(start - 0.05, 0):.3f},{end - 0.05:.3f},{logfile.parent / name}.raw")
     run(arguments, logfile)
     lines = logfile.read_text(errors="replace").splitlines()
     if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
@@ -157,6 +181,11 @@ def run_bench(binary, logfile, windows=()):
             result[name] = (figures[f"{name}_start_ns"], figures[f"{name}_end_ns"])
         except KeyError as missing:
             raise CheckError(f"the workload run printed no FIGURE {missing.args[0]}") from None
+    if ARGS.whole_run:
+        ends = [float(match) for match in re.findall(r"^workload: .*, ([\d.]+) ns$", "\n".join(lines), re.M)]
+        if len(ends) != 1:
+            raise CheckError(f"the workload run printed no single end time, see {logfile}")
+        result["run"] = (0.0, ends[0])
     return result
 
 
@@ -234,14 +263,30 @@ def window_saif(raw, start_state, target):
 
 
 # Power
+#
+# OpenSTA puts every instance in one group. The standard cells are its sequential and
+# combinational groups, the clock network its clock group (buffers, inverters and gates whose
+# outputs all carry a clock), and the SRAMs its macro group.
 
-def power_window(name, saif, netlists, spefs, build):
-    folder = build / f"sta_{name}"
+PARTS = ("cells", "clock", "sram", "total")
+
+
+def case_name():
+    # Failing cases keep their results apart from the real ones
+    if ARGS.idle_activity != "idle":
+        return "idle_from_load"
+    if ARGS.sram_view != "power":
+        return "kit_sram_view"
+    return ""
+
+
+def power_window(name, corner, liberties, saif, netlists, spefs, build):
+    folder = build / "_".join(part for part in ("sta", case_name(), corner, name) if part)
     folder.mkdir(exist_ok=True)
     periods = " ".join(f"{clock['port']} {clock['period_ns']}" for clock in CLOCKS)
     settings = folder / "settings.tcl"
     settings.write_text(
-        f"set liberty_files {{{CELL_LIBERTY} {SRAM_LIBERTY}}}\n"
+        f"set liberty_files {{{' '.join(map(str, liberties))}}}\n"
         f"set top_netlist {netlists[0]}\nset tile_netlist {netlists[1]}\n"
         f"set top_spef {spefs[0]}\nset tile_spef {spefs[1]}\n"
         f"set clock_periods {{{periods}}}\n"
@@ -254,42 +299,67 @@ def power_window(name, saif, netlists, spefs, build):
     return read_power(folder)
 
 
-def read_power(folder):
-    groups = {}
-    macros = {}
-    tiles = 0
-    for line in (folder / "power.tsv").read_text().splitlines()[1:]:
-        item, internal, switching, leakage, total = line.split("\t")
-        values = [float(internal), float(switching), float(leakage), float(total)]
-        kind, _, label = item.partition("/")
-        if kind == "group":
-            groups[label] = values
-        elif kind == "macro":
-            macros[label] = values
-        elif label == "tiles":
-            tiles = int(values[0])
-    macro_sum = [sum(values[index] for values in macros.values()) for index in range(4)]
-    cells = [groups["total"][index] - macro_sum[index] for index in range(4)]
+def add(*rows):
+    return [sum(row[index] for row in rows) for index in range(4)]
 
-    # Every macro must sit in OpenSTA's macro group and nothing else, so that the difference is
-    # standard cells alone
+
+def read_power(folder):
+    tables = {"group": {}, "macro": {}, "tile": {}}
+    for line in (folder / "power.tsv").read_text().splitlines()[1:]:
+        item, *numbers = line.split("\t")
+        kind, _, label = item.partition("/")
+        if kind not in tables or len(numbers) != 4:
+            raise CheckError(f"{folder / 'power.tsv'}: unknown line {line!r}")
+        tables[kind][label] = [float(number) for number in numbers]
+    groups, macros, tiles = tables["group"], tables["macro"], tables["tile"]
+    missing = {"total", "sequential", "combinational", "clock", "macro", "pad"} - set(groups)
+    if missing:
+        raise CheckError(f"{folder / 'power.tsv'} has no group {' '.join(sorted(missing))}")
+
+    # The parts must add up to the total, with every macro an SRAM and nothing else in the macro
+    # group. OpenSTA sums in single precision, so they agree to about 1e-4 only.
+    parts = {"cells": add(groups["sequential"], groups["combinational"]), "clock": groups["clock"],
+             "sram": groups["macro"], "total": groups["total"]}
+    total = parts["total"][3]
+    if groups["pad"][3] != 0.0:
+        raise CheckError(f"{groups['pad'][3]:.4e} W in pads, which belong to no part")
+    if abs(add(parts["cells"], parts["clock"], parts["sram"])[3] - total) > 1e-3 * max(total, 1e-12):
+        raise CheckError(f"the groups do not add up to the total of {total:.4e} W in {folder}")
+    macro_sum = add(*macros.values()) if macros else [0.0] * 4
     if abs(groups["macro"][3] - macro_sum[3]) > 1e-3 * max(groups["macro"][3], 1e-12):
         raise CheckError(f"macro group {groups['macro'][3]:.4e} W is not the sum of the "
-                         f"{len(macros)} macros ({macro_sum[3]:.4e} W)")
-    return {"cells": cells, "macros": macro_sum, "macro_count": len(macros), "tiles": tiles,
-            "activity": activity_coverage(folder, macros), "parasitics": parasitic_coverage(folder)}
+                         f"{len(macros)} SRAMs ({macro_sum[3]:.4e} W)")
+    return {"parts": parts, "tiles": add(*tiles.values()) if tiles else [0.0] * 4,
+            "tile_count": len(tiles), "macro_count": len(macros),
+            "activity": activity_coverage(folder, macros), "drivers": driver_sources(folder),
+            "parasitics": parasitic_coverage(folder)}
 
 
 def activity_coverage(folder, macros):
-    # Pins of the SRAM macros carry no standard-cell power and are left out of the count
+    # Pins of the SRAMs are left to the driver count below
     text = (folder / "activity.txt").read_text()
     annotated = sum(int(count) for count in re.findall(r"^\s*saif\s+(\d+)", text, re.M))
     unannotated = []
     if "Unannotated pins:" in text:
         unannotated = [line.strip() for line in text.split("Unannotated pins:")[1].splitlines() if line.strip()]
-    macro_pins = [pin for pin in unannotated if pin.rsplit("/", 1)[0] in macros]
     missing = [pin for pin in unannotated if pin.rsplit("/", 1)[0] not in macros]
-    return {"annotated": annotated, "missing": missing, "macro_pins": len(macro_pins)}
+    return {"annotated": annotated, "missing": missing}
+
+
+def driver_sources(folder):
+    counts = {}
+    others = []
+    for line in (folder / "sources.tsv").read_text().splitlines():
+        kind, name, value = line.split("\t")
+        if kind == "count":
+            counts[name] = int(value)
+        elif kind == "driver":
+            others.append(f"{name} ({value})")
+        else:
+            raise CheckError(f"{folder / 'sources.tsv'}: unknown line {line!r}")
+    if not counts:
+        raise CheckError(f"{folder / 'sources.tsv'} counts no drivers")
+    return {"counts": counts, "others": others}
 
 
 def parasitic_coverage(folder):
@@ -313,13 +383,19 @@ def main():
     parser.add_argument("--tile-odb", type=Path, default=TILE_RESULTS / "6_final.odb")
     parser.add_argument("--tile-spef", type=Path, default=TILE_RESULTS / "6_final.spef")
     parser.add_argument("--build", type=Path, default=ROOT / "build/own_power")
+    parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--limit-percent", type=float, default=15.0)
     parser.add_argument("--min-annotated-percent", type=float, default=99.0,
                         help="standard-cell pins whose activity comes from the simulation")
     parser.add_argument("--idle-activity", choices=WINDOWS, default="idle",
-                        help="window whose activity gives the idle figure (load: the failing case)")
+                        help="window whose activity gives the idle figure (load: a failing case)")
+    parser.add_argument("--sram-view", choices=("power", "kit"), default="power",
+                        help="kit: the kit's SRAM view as it is, which leaves the read data without "
+                             "activity (a failing case)")
+    parser.add_argument("--whole-run", action="store_true",
+                        help="also give the whole workload run as one window, as the sign-off measures it")
     parser.add_argument("--period-ns", type=float, default=CLOCKS[0]["period_ns"])
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=3)
     global ARGS
     ARGS = parser.parse_args()
 
@@ -328,20 +404,21 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     try:
         figures = measure(build)
+        passed = report(figures, build)
     except CheckError as error:
         log(f"FAIL: {error}")
         log(f"idle_power: FAIL ({time.time() - started:.0f} s)")
         return 1
-    passed = report(figures)
     log(f"idle_power: {'PASS' if passed else 'FAIL'} ({time.time() - started:.0f} s)")
     return 0 if passed else 1
 
 
 def measure(build):
     # Inputs
+    libraries = [(path, f"Liberty at {corner}") for corner in ARGS.corners for path in liberty_files(corner)]
     for path, what in ((ARGS.top_odb, "top database"), (ARGS.tile_odb, "tile database"),
-                       (ARGS.tile_spef, "tile SPEF"), (CELL_LIBERTY, "cell Liberty"),
-                       (SRAM_LIBERTY, "SRAM Liberty"), *((model, "SRAM model") for model in SRAM_MODELS)):
+                       (ARGS.tile_spef, "tile SPEF"), *libraries,
+                       *((model, "SRAM model") for model in SRAM_MODELS)):
         require(path, what)
     if ARGS.no_top_spef:
         log("NOTE: development run, the top's parasitics are estimated from its placement; not a sign-off figure")
@@ -364,7 +441,13 @@ def measure(build):
     step = time.time()
     binary = build_bench(build, netlists, models)
     windows = run_bench(binary, build / "windows.log")
-    traced = run_bench(binary, build / "traced.log", windows.items())
+    # Windows that overlap in one run lose changes, because their trace files share the model's
+    # activity flags, so the whole run is traced on its own
+    windows_traced = {name: span for name, span in windows.items() if name != "run"}
+    traced = run_bench(binary, build / "traced.log", windows_traced.items())
+    if "run" in windows:
+        traced_run = run_bench(binary, build / "traced_run.log", [("run", windows["run"])])
+        traced["run"] = traced_run["run"]
     if traced != windows:
         raise CheckError("the traced run printed other windows than the first run")
     for name, (start, end) in windows.items():
@@ -384,78 +467,122 @@ def measure(build):
     plain_spef(top_spef, spefs[0])
     plain_spef(ARGS.tile_spef, spefs[1])
     saifs = {}
-    for name in WINDOWS:
+    for name in windows:
         saifs[name] = build / f"{name}.saif"
         window_saif(build / f"{name}.raw.saif", build / f"{name}.raw.start.saif", saifs[name])
 
-    # Power of both windows side by side
-    measured = {}
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = {name: pool.submit(power_window, name, saifs[name], plain_netlists, spefs, build)
-                for name in set((ARGS.idle_activity, "load"))}
-        for name, job in jobs.items():
-            measured[name] = job.result()
+    # Power of every window at every corner. Wire parasitics are the layout's one extraction at
+    # both corners; only the Liberty files change.
+    liberties = {corner: [liberty_files(corner)[0], sram_power_liberty(corner, build)] for corner in ARGS.corners}
+    needed = ["load"] + (["idle"] if ARGS.idle_activity == "idle" else []) + (["run"] if ARGS.whole_run else [])
+    with ThreadPoolExecutor(max_workers=ARGS.jobs) as pool:
+        jobs = {(corner, name): pool.submit(power_window, name, corner, liberties[corner], saifs[name],
+                                            plain_netlists, spefs, build)
+                for corner in ARGS.corners for name in needed}
+        measured = {key: job.result() for key, job in jobs.items()}
     log(f"power analysis: {time.time() - step:.0f} s")
-    return {"load": measured["load"], "idle": measured[ARGS.idle_activity]}
+    figures = {}
+    for corner in ARGS.corners:
+        figures[corner] = {name: measured[corner, name] for name in needed}
+        figures[corner]["idle"] = measured[corner, ARGS.idle_activity]
+    return {"windows": windows, "corners": figures}
 
 
-def report(figures):
+def check_coverage(label, result):
     passed = True
-    load = figures["load"]
-    idle = figures["idle"]
-
-    # Coverage of activity and parasitics
-    for name, result in (("load", load), ("idle", idle)):
-        coverage = result["activity"]
-        missing = len(coverage["missing"])
-        percent = 100.0 * coverage["annotated"] / max(coverage["annotated"] + missing, 1)
-        ok = percent >= ARGS.min_annotated_percent
-        passed &= ok
-        log(f"{'PASS' if ok else 'FAIL'} activity {name}: {coverage['annotated']} standard-cell pins from the "
-            f"simulation, {missing} not ({percent:.2f}%, at least {ARGS.min_annotated_percent}%); "
-            f"{coverage['macro_pins']} SRAM pins not counted")
-        for pin in coverage["missing"][:5]:
-            log(f"  not annotated: {pin}")
-        parasitics = result["parasitics"]
-        if result["tiles"] != 6 or result["macro_count"] != 12:
-            passed = False
-            log(f"FAIL netlist {name}: {result['tiles']} tiles and {result['macro_count']} macros, expected 6 and 12")
-
-        # With estimated top parasitics only the tiles' own nets are held to their SPEF
-        inside = [driver for driver in parasitics["internal"] if driver.startswith("u_tile_")]
-        if ARGS.no_top_spef:
-            missing = inside
-        else:
-            missing = parasitics["internal"] + parasitics["boundary"] + parasitics["port"]
-        ok = len(missing) <= ARGS.max_unannotated_nets
-        log(f"{'PASS' if ok else 'FAIL'} parasitics {name}: {len(missing)} driven nets without parasitics "
-            f"(at most {ARGS.max_unannotated_nets}), {len(parasitics['floating'])} outputs on no net"
-            + (f", {len(parasitics['internal']) - len(inside)} top nets missing from the estimate"
-               if ARGS.no_top_spef else ""))
-        for driver in missing[:5]:
-            log(f"  no parasitics: {driver}")
-        passed &= ok
-
-    # Idle against full load
-    idle_mw = idle["cells"][3] * 1e3
-    load_mw = load["cells"][3] * 1e3
-    ratio = 100.0 * idle_mw / load_mw if load_mw > 0 else float("inf")
-    log("")
-    log(f"{'window':<9} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} {'cells mW':>9} {'SRAM mW':>8}")
-    idle_label = "idle" if ARGS.idle_activity == "idle" else f"idle={ARGS.idle_activity}"
-    for name, result in (("load", load), (idle_label, idle)):
-        cells = [value * 1e3 for value in result["cells"]]
-        log(f"{name:<9} {cells[0]:>12.3f} {cells[1]:>13.3f} {cells[2]:>11.4f} {cells[3]:>9.3f} "
-            f"{result['macros'][3] * 1e3:>8.3f}")
-    ok = ratio <= ARGS.limit_percent
+    coverage = result["activity"]
+    missing = len(coverage["missing"])
+    percent = 100.0 * coverage["annotated"] / max(coverage["annotated"] + missing, 1)
+    ok = percent >= ARGS.min_annotated_percent
     passed &= ok
-    log(f"FIGURE idle_power_mw {idle_mw:.3f}")
-    log(f"FIGURE load_power_mw {load_mw:.3f}")
-    log(f"FIGURE idle_power_pct {ratio:.2f}")
-    log(f"{'PASS' if ok else 'FAIL'} idle power: {idle_mw:.3f} mW is {ratio:.2f}% of the full-load {load_mw:.3f} mW "
-        f"(limit {ARGS.limit_percent}%, standard cells at {CORNER}, SRAM macros excluded)")
+    log(f"{'PASS' if ok else 'FAIL'} activity {label}: {coverage['annotated']} standard-cell pins from the "
+        f"simulation, {missing} not ({percent:.2f}%, at least {ARGS.min_annotated_percent}%)")
+    for pin in coverage["missing"][:5]:
+        log(f"  not annotated: {pin}")
+
+    drivers = result["drivers"]
+    simulated = drivers["counts"].get("saif", 0)
+    ok = not drivers["others"]
+    passed &= ok
+    log(f"{'PASS' if ok else 'FAIL'} drivers {label}: {simulated} with activity from the simulation, "
+        f"{drivers['counts'].get('clock', 0)} on the ungated clock tree, {drivers['counts'].get('constant', 0)} "
+        f"constant, {len(drivers['others'])} otherwise")
+    for driver in drivers["others"][:5]:
+        log(f"  not from the simulation: {driver}")
+
+    if result["tile_count"] != 6 or result["macro_count"] != 12:
+        passed = False
+        log(f"FAIL netlist {label}: {result['tile_count']} tiles and {result['macro_count']} SRAMs, expected 6 and 12")
+
+    # With estimated top parasitics only the tiles' own nets are held to their SPEF
+    parasitics = result["parasitics"]
+    inside = [driver for driver in parasitics["internal"] if driver.startswith("u_tile_")]
+    if ARGS.no_top_spef:
+        missing = inside
+    else:
+        missing = parasitics["internal"] + parasitics["boundary"] + parasitics["port"]
+    ok = len(missing) <= ARGS.max_unannotated_nets
+    log(f"{'PASS' if ok else 'FAIL'} parasitics {label}: {len(missing)} driven nets without parasitics "
+        f"(at most {ARGS.max_unannotated_nets}), {len(parasitics['floating'])} outputs on no net"
+        + (f", {len(parasitics['internal']) - len(inside)} top nets missing from the estimate"
+           if ARGS.no_top_spef else ""))
+    for driver in missing[:5]:
+        log(f"  no parasitics: {driver}")
+    passed &= ok
+    return passed
+
+
+def report(figures, build):
+    passed = True
+    windows = figures["windows"]
+    corners = figures["corners"]
+    for corner, results in corners.items():
+        for name, result in results.items():
+            if name == "idle" and ARGS.idle_activity != "idle":
+                continue
+            passed &= check_coverage(f"{name} {corner}", result)
+
+    # Figures by part
+    log("")
+    log("cells: standard cells outside the clock network; clock: the clock network's buffers, inverters")
+    log("and gates; tiles: the six tiles' share of cells and clock")
+    labels = {"load": "load", "idle": "idle" if ARGS.idle_activity == "idle" else "idle=load", "run": "whole run"}
+    summary = {"windows_ns": windows, "idle_activity": ARGS.idle_activity, "corners": {}}
+    for corner, results in corners.items():
+        log("")
+        log(f"{corner:<16} {'cells mW':>9} {'clock mW':>9} {'SRAM mW':>9} {'total mW':>9} {'tiles mW':>9}")
+        summary["corners"][corner] = {}
+        for name in [name for name in labels if name in results]:
+            values = [results[name]["parts"][part][3] * 1e3 for part in PARTS]
+            tiles = results[name]["tiles"][3] * 1e3
+            log(f"{labels[name]:<16} " + " ".join(f"{value:>9.3f}" for value in values) + f" {tiles:>9.3f}")
+            summary["corners"][corner][name] = dict(zip(PARTS, values), tiles=tiles)
+    log("")
+    for corner, results in summary["corners"].items():
+        for name, values in results.items():
+            for part in PARTS:
+                log(f"FIGURE {corner}_{name}_{part}_mw {values[part]:.3f}")
+
+    # Idle against full load: the standard cells with their clock network, as the specification
+    # counts it, and with the SRAMs for reference
+    log("")
+    for corner, results in corners.items():
+        load, idle = results["load"]["parts"], results["idle"]["parts"]
+        load_mw = (load["cells"][3] + load["clock"][3]) * 1e3
+        idle_mw = (idle["cells"][3] + idle["clock"][3]) * 1e3
+        ratio = 100.0 * idle_mw / load_mw if load_mw > 0 else float("inf")
+        with_sram = 100.0 * idle["total"][3] / load["total"][3] if load["total"][3] > 0 else float("inf")
+        ok = ratio <= ARGS.limit_percent
+        passed &= ok
+        summary["corners"][corner]["idle_percent"] = ratio
+        summary["corners"][corner]["idle_percent_with_sram"] = with_sram
+        log(f"FIGURE {corner}_idle_pct {ratio:.2f}")
+        log(f"{'PASS' if ok else 'FAIL'} idle power {corner}: {idle_mw:.3f} mW is {ratio:.2f}% of the full-load "
+            f"{load_mw:.3f} mW (limit {ARGS.limit_percent}%, standard cells with the clock network); "
+            f"{with_sram:.2f}% with the SRAMs")
     if ARGS.no_top_spef:
         log("NOTE: development run, the top's parasitics are estimated from its placement; not a sign-off figure")
+    (build / f"{case_name() or 'power'}.json").write_text(json.dumps(summary, indent=1) + "\n")
     return passed
 
 
