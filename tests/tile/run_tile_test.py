@@ -29,7 +29,7 @@ PHI = iso_model.PHI_COUNT
 CASES = ROOT / "tests" / "cases"
 CASE_NAME = "tile_rows"
 CASE_EVENTS = 24
-CASE_SEED = 1
+CASE_SEED = 2
 
 
 # Event contents
@@ -337,7 +337,7 @@ def run(lanes, events, seed, folder, rtl):
              f"-DISO_SEED_LANES={lanes}", f"-I{rtl}", "--top-module", "tile_tb",
              "-Mdir", str(folder / "obj"), "tests/tile/tile_tb.sv"] + [str(rtl / name) for name in RTL_FILES]
     subprocess.run(build, cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([str(binary.resolve()), f"+case_dir={folder.resolve()}", "+case=tile"],
+    result = subprocess.run([str(binary), f"+case_dir={folder}", "+case=tile"],
                             cwd=ROOT, capture_output=True, text=True)
     verdicts = [line for line in result.stdout.splitlines() if line.startswith(("ERROR", "BENCH", "tile:"))]
     for line in verdicts[-25:]:
@@ -366,7 +366,7 @@ def main():
         print(f"differs from the generator: tests/cases/{file_name}")
     passed = not stale
     for lanes in args.lanes:
-        folder = pathlib.Path(args.build) / f"lanes_{lanes}"
+        folder = ROOT / args.build / f"lanes_{lanes}"
         passed &= run(lanes, args.events, args.seed, folder, pathlib.Path(args.rtl).resolve())
     print("TILE TEST PASS" if passed else "TILE TEST FAIL")
     return 0 if passed else 1
