@@ -14,8 +14,8 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The tile alone, with row traffic that the top never sends: stray rows, rows after row 19,
-# restarts and settings that change away from row 4
+# The tile alone, with row traffic that the top never sends, such as stray rows, rows after
+# row 19 and settings that change between the rows of an event
 [[extra_bench]]
 top = "tile_tb"
 files = ["tests/tile/tile_tb.sv"]
