@@ -12,6 +12,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# Estimated parasitics at sign-off's RC corners, see set_rc.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/set_rc.tcl
+
 # Synthesis
 # Cells are mapped against the slow corner, where the targets hold.
 export LIB_FILES = $(SLOW_LIB_FILES)

@@ -29,26 +29,29 @@ proc scan_swap_flops {scan_enable_port {test_mode_port ""}} {
   }
 
   # Clock gate test enable
+  # Gates instantiated in the RTL already take theirs, so only gates with a
+  # tied test enable are rewired, and the OR of scan_en and test_mode is
+  # built only when one exists.
+  set tied_gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [scan_is_tied [[$inst findITerm SCE] getNet]]} {
+      lappend tied_gates $inst
+    }
+  }
   set gate_enable $scan_enable
-  if {$test_mode_port ne ""} {
+  if {$test_mode_port ne "" && [llength $tied_gates] > 0} {
     set gate_enable [odb::dbNet_create $block clock_gate_test_enable]
     set either [odb::dbInst_create $block [$db findMaster sg13g2_or2_1] clock_gate_test_enable_or]
     [$either findITerm A] connect $scan_enable
     [$either findITerm B] connect [[$block findBTerm $test_mode_port] getNet]
     [$either findITerm X] connect $gate_enable
   }
-  set gates 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-      continue
-    }
+  foreach inst $tied_gates {
     set test_enable [$inst findITerm SCE]
-    if {[scan_is_tied [$test_enable getNet]]} {
-      scan_untie $test_enable
-      $test_enable connect $gate_enable
-      incr gates
-    }
+    scan_untie $test_enable
+    $test_enable connect $gate_enable
   }
+  set gates [llength $tied_gates]
   puts "scan: $swapped flops swapped to scan flops, $gates clock gates on the test enable"
 }
 

@@ -21,7 +21,8 @@ TILE_OPENROAD = openroad -exit -no_init -threads 8
 
 # Stage inputs (see stamps.mk)
 TILE_SYNTH_INPUTS = $(ROOT)/rtl/iso_config.svh $(ROOT)/constraints/iso_tile.sdc \
-  $(TILE_CONFIG) $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/clock_gating.tcl
+  $(TILE_CONFIG) $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/clock_gating.tcl \
+  $(ROOT)/flow/common/set_rc.tcl
 TILE_FLOORPLAN_INPUTS = $(addprefix $(ROOT)/flow/, \
   iso_tile/floorplan.tcl iso_tile/pins.tcl iso_tile/pdn.tcl \
   common/scan.tcl common/make_tracks.tcl common/fastroute.tcl)
@@ -114,9 +115,12 @@ TILE_VIEW_CORNERS = slow typ fast
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)/iso_tile.lef
 
-$(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds
-	for corner in $(TILE_VIEW_CORNERS); do \
-	  $(TILE_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+$(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds $(ROOT)/flow/common/views.tcl
+	python3 $(ROOT)/scripts/handoff_spef.py $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final_max.spef --corner max
+	python3 $(ROOT)/scripts/handoff_spef.py $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final_min.spef --corner min
+	for view in slow:6_final_max typ:6_final fast:6_final_min; do \
+	  $(TILE_ORFS) CORNERS=$${view%%:*} VIEW_SPEF=$(TILE_RESULTS)/$${view#*:}.spef \
+	    run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=generate_views_$${view%%:*} || exit 1; \
 	done
 	mkdir -p $(TILE_VIEWS)
 	for corner in $(TILE_VIEW_CORNERS); do \
