@@ -76,3 +76,14 @@ if {$macros != 12} {
 }
 
 source $::env(COMMON_FLOW)/cts_repair.tcl
+
+# Rebuffer chains that the repair left, then the repair again
+source $::env(COMMON_FLOW)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}

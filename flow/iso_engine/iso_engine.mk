@@ -22,15 +22,17 @@ TOP_FLOW_MAKE = env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 TERM=xterm TMPDI
 # restart it. The tile's GDS joins only at the end.
 TOP_TILE_VIEWS = $(addprefix $(TILE_MODEL_VIEWS)/, iso_tile.lef iso_tile_slow.lib iso_tile_typ.lib iso_tile_fast.lib)
 TOP_SYNTH_INPUTS = $(ROOT)/constraints/iso_engine.sdc $(TOP_HOOKS)/config.mk \
-  $(ROOT)/flow/common/platform.mk $(TOP_TILE_VIEWS)
+  $(ROOT)/flow/common/platform.mk $(ROOT)/flow/common/set_rc.tcl $(TOP_TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl macro_place.tcl \
-  regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
+  regions.tcl spine_regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
   $(addprefix $(ROOT)/flow/common/, scan.tcl make_tracks.tcl fastroute.tcl)
 TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl)
-TOP_CTS_INPUTS = $(ROOT)/flow/common/cts_repair.tcl $(TOP_HOOKS)/cts_sram_early.tcl
+TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl) \
+  $(ROOT)/flow/common/rebuffer_chains.tcl
+TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chains.tcl) \
+  $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_tile_gates.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
-  SKIP_CTS_REPAIR_TIMING LEVEL_SDC POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+  SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
@@ -136,15 +138,19 @@ $(ROOT)/runs/iso_engine_routed.png: $(TOP_FINAL)/6_final.gds
 
 # Timing views and abstract of the finished top, one corner a session: with
 # several corners loaded, the fast view would get the slow clock-to-output.
+# Each corner reads its own RC corner's parasitics (views.tcl).
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_VIEW_CORNERS = slow typ fast
 
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/iso_engine.lef
 
-$(TOP_VIEWS)/iso_engine.lef: $(TOP_FINAL)/6_final.gds
-	for corner in $(TOP_VIEW_CORNERS); do \
-	  $(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$$corner do-generate_abstract || exit 1; \
+$(TOP_VIEWS)/iso_engine.lef: $(TOP_FINAL)/6_final.gds $(ROOT)/flow/common/views.tcl
+	python3 $(ROOT)/scripts/handoff_spef.py $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final_max.spef --corner max
+	python3 $(ROOT)/scripts/handoff_spef.py $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final_min.spef --corner min
+	for view in slow:6_final_max typ:6_final fast:6_final_min; do \
+	  $(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$${view%%:*} VIEW_SPEF=$(TOP_FINAL)/$${view#*:}.spef \
+	    run RUN_SCRIPT=$(ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=generate_views_$${view%%:*} || exit 1; \
 	done
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \

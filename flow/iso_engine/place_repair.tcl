@@ -8,6 +8,10 @@ load_design 3_5_place_dp.odb 3_place.sdc
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source $::env(COMMON_FLOW)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains] > 0} {
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,6 +31,7 @@ dict for {unit parts} $::units {
   lappend boxes read_lo_$unit [list [$lo xMin] [$lo yMax] [$lo xMax] [expr {[$lo yMax] + 2000 + $band}]]
   lappend boxes read_hi_$unit [list [$hi xMin] [expr {[$hi yMin] - 2000 - $band}] [$hi xMax] [$hi yMin]]
 }
+source $::env(TOP_FLOW)/spine_regions.tcl
 
 foreach {name box} $boxes {
   set region [odb::dbRegion_create $block $name]
