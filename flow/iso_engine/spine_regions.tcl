@@ -69,14 +69,19 @@ dict for {name owner} $stage {
 set spine_members {}
 set framer_area 0.0
 foreach inst [dict get $members spine] {
-  if {[dict exists $stage [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $stage $name]} {
     continue
   }
-  if {[regexp {^u_(framer|sequencer)/} [$inst getName]]} {
+  if {[regexp {^u_(framer|sequencer)/} $name]} {
     set master [$inst getMaster]
     set framer_area [expr {$framer_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  lappend spine_members $inst
+  if {[regexp {^u_sequencer/} $name] || ([regexp {^u_framer/} $name] && ![regexp {^u_framer/row_(lower|upper)} $name])} {
+    dict lappend spine_groups control $inst
+  } else {
+    lappend spine_members $inst
+  }
 }
 dict set members spine $spine_members
 set cell_area {}
@@ -93,9 +98,11 @@ dict for {name insts} $spine_groups {
 # bottom pair merge and the ranking stage get the heights that hold their
 # cells at 32% of the area, which the placer's padding takes to about 41%,
 # below the placement density. The band above the ranking stage is left to
-# the framer and the sequencer at 40%. Held there by a region of their own,
-# as a band or as a column, the placer diverged (GPL-0305) under the pull of
-# the tower pins and the six bank channels, so no region holds them.
+# the framer and the sequencer at 40%. Their control logic is held in the
+# middle of that band, since left free it followed the register port to the
+# spine's bottom edge and took tower_valid 2.4 mm round to bank 5. The row
+# registers stay free: held in the band with the rest, they made the placer
+# diverge (GPL-0305) under the pull of the tower pins and the bank channels.
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set channel_2 [expr {[[dict get $::units 2 lo] yMax] / double($dbu)}]
 set left [expr {$::spine_left / double($dbu)}]
@@ -105,7 +112,11 @@ set column [expr {0.4 * $width}]
 set rank_bottom [expr {$channel_2 + [dict get $cell_area merge_23] / (0.32 * $width)}]
 set rank_top [expr {$rank_bottom + [dict get $cell_area merge_rank] / (0.32 * $width)}]
 set control_top [expr {$rank_top + $framer_area / (0.4 * $width)}]
+set control_height [expr {[dict get $cell_area control] / (0.33 * 0.5 * $width)}]
+set control_bottom [expr {($rank_top + $control_top - $control_height) / 2}]
 set spine_boxes [dict create \
+  control [list [expr {$left + 0.25 * $width}] $control_bottom [expr {$right - 0.25 * $width}] \
+    [expr {$control_bottom + $control_height}]] \
   merge_23 [list $left $channel_2 $right $rank_bottom] \
   merge_rank [list $left $rank_bottom $right $rank_top] \
   merge_01 [list $left $control_top [expr {$left + $column}] $core_top] \
