@@ -28,6 +28,8 @@ ci:
 	  top-flow '$(MAKE) top-place TOP_WORK=$(BUILD)/ci/top' \
 	  top-early 'signoff run signoff/iso_engine.toml --early $(TOP_CI_DB) --out build/ci/top_early' \
 	  four-state '$(MAKE) four-state four-state-fails' \
+	  clock-gating '$(MAKE) clock-gating' \
+	  clock-gating-fails '$(MAKE) clock-gating-fails' \
 	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails' \
 	  strict-antenna-cases '$(MAKE) strict-antenna-fails'
 
@@ -159,6 +161,19 @@ four-state:
 four-state-fails:
 	! FOUR_STATE_BUILD=build/four_state_x scripts/four_state_reset.sh +break=x
 	! FOUR_STATE_BUILD=build/four_state_data scripts/four_state_reset.sh +break=data
+
+# Gated clocks in an RTL run of traffic and idle stretches
+.PHONY: clock-gating clock-gating-fails
+CLOCK_GATING_BUILD ?= $(BUILD)/clock_gating
+clock-gating:
+	tests/clock_gating/run_clock_gating.sh --build $(CLOCK_GATING_BUILD)/design
+
+# The gating check must reject mutant 14, whose six bank clocks run in idle
+clock-gating-fails:
+	python3 tests/cases/make_bank_gate_mutant.py --out $(CLOCK_GATING_BUILD)/mutant_14
+	! tests/clock_gating/run_clock_gating.sh --rtl $(CLOCK_GATING_BUILD)/mutant_14/rtl --build $(CLOCK_GATING_BUILD)/mutant_14/run
+	test "$$(grep -c ' ran at [1-9]' $(CLOCK_GATING_BUILD)/mutant_14/run/vvp.log)" = 6
+	test "$$(grep -c '^bank_clk\[[0-5]\] .* ran at [1-9]' $(CLOCK_GATING_BUILD)/mutant_14/run/vvp.log)" = 6
 
 include flow/common/stamps.mk
 include flow/iso_tile/iso_tile.mk
