@@ -61,6 +61,47 @@ resolve. The mutant therefore stays a survivor of the function checks. The check
 what it costs is the idle power check on the final layout (``make idle-power``), which has not
 been run on a netlist with this mutant.
 
+We now catch the mutant with a check of our own, ``make clock-gating`` (``tests/clock_gating``).
+It runs the engine in Icarus through nine workload events and three idle stretches (after reset,
+after the traffic and at the end), with junk on the idle tower bus and STATUS reads on the register
+port. One event has gaps between its row halves and the next one follows it at once. Hierarchical
+probes watch 31 gated clocks, which are the six bank clocks, the six tile clocks, the merge clock
+and the leaf clocks of the row halves, the bank command and read registers and the merge stages.
+Each clock must rise at every edge for which the specification's clocking and latency tables open
+its gate, and no clock may rise in idle. An idle stretch starts at the edge after the last such
+window, or at the fourth edge after ``rst_n`` rises. ``make clock-gating-fails`` writes a copy of
+the RTL with the mutant's change (``tests/cases/make_bank_gate_mutant.py``) and passes only when
+the check fails on that copy with exactly the six bank clocks running in idle. Both targets are
+steps of ``make ci``. Run clock-gating-1 on commit 2c88a43 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Needed edges missed
+     - Idle edges with a clock edge
+     - Result
+     - Run time
+   * - design
+     - 0 of 6,933
+     - 0 of 2,400
+     - PASS
+     - 1.6 s
+   * - mutant 14
+     - 0 of 6,933
+     - 2,400 of 2,400 on each bank clock, none on the other 25 clocks
+     - FAIL, 14,400 errors
+     - 2.2 s
+
+::
+
+    ERROR edge 12: bank_clk[0] ran while the engine is idle
+    bank_clk[0]            missed 0 of 397 needed edges, ran at 2400 of 2400 idle edges
+
+The mutant still survives the sign-off bench, and it will keep doing so. That bench stays at the
+ports of ``dut``, where the mutant changes nothing, so the sign-off's mutant check goes on listing
+it as a survivor and only our own check catches it.
+
 Top mutant 106, tile 5 keeps its event open
 -------------------------------------------
 
@@ -156,6 +197,6 @@ machine shared with other jobs. The differences come from that load.
 Left open
 ---------
 
-Top mutant 14 stays a survivor, because its only effect is clock activity inside the engine and
-the function checks cannot see it. Idle power of a netlist with the bank gates held open has not
-been measured.
+Top mutant 14 stays a survivor of the sign-off, because its only effect is clock activity inside
+the engine and the function checks cannot see it. ``make clock-gating`` catches it in RTL
+simulation. Idle power of a netlist with the bank gates held open has not been measured.
