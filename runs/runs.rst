@@ -88,6 +88,16 @@ that measures them.
      - 0
      - 243,540
      - tile_signoff.rst
+   * - tile-route-5
+     - iso_tile
+     - GDS, SIGNOFF PASS (29 checks)
+     - +0.182
+     - 0
+     - +0.031 (fast)
+     - none
+     - 0
+     - 243,935
+     - tile_signoff.rst
    * - top-place-2
      - iso_engine
      - detailed placement

@@ -72,3 +72,49 @@ tile is tested where it stands in the top's bench), with the rank merge and
 the per-kind sequencer in the bench's top: SIGNOFF PASS iso_tile, 28 checks
 passed, the record check matching runs/signoff.csv (setup +0.186 ns slow,
 hold +0.040 ns fast, 8.21 mW, latency 22, interval 40).
+
+Run 5 (tile-route-5)
+--------------------
+
+The tile was built again after three flow changes that reach it: the flow's
+estimated parasitics now carry sign-off's RC corners (capacitance times 1.12
+at the slow corner and 0.88 at the fast one, 20 ohm on each via of Via1 to
+Via4), the scan swap builds the OR of ``scan_en`` and ``test_mode`` only
+where a clock gate needs it (the tile's do), and each timing view is written
+from the SPEF of its own corner: the slow view from the maximum RC corner,
+the fast view from the minimum one. Before, every corner's view read the
+nominal extraction. The RTL and the floorplan are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+   * - setup, slow
+     - +0.186 ns
+     - +0.182 ns
+   * - hold, fast
+     - +0.040 ns
+     - +0.031 ns
+   * - cells, cell area
+     - 17,391, 243,540 um2
+     - 17,409, 243,935 um2
+   * - clock latency (sign-off)
+     - 1.29 ns
+     - 1.30 ns
+   * - power, workload, typical
+     - 8.21 mW
+     - 8.19 mW
+   * - static IR drop
+     - 0.055%
+     - 0.051%
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (29 checks)
+
+The slow view's clock-tree path (``max_clock_tree_path`` at ``clk``) went
+from 1.124 to 1.149 ns with the maximum RC corner. The sign-off run was made
+with ``-D results=`` on the run's own build folder, before the tile's extra
+bench joined its configuration; the release run signs the tile off again
+from a clean checkout.

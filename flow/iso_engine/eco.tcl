@@ -27,11 +27,16 @@ proc net_pins {block} {
   return $pins
 }
 
-# Extracted parasitics, read back so that both corners get them
+# Extracted parasitics at sign-off's RC corners: the nominal extraction with
+# its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one
 proc extracted_timing {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  foreach {corner rc} {slow max fast min} {
+    exec python3 $::env(COMMON_FLOW)/../../scripts/handoff_spef.py $nominal $::env(RESULTS_DIR)/${name}_$rc.spef --corner $rc
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$rc.spef
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -43,19 +48,6 @@ set before [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Unloaded test-enable gate
-# The scan swap adds an OR of scan_en and test_mode for clock gates whose test
-# enable is tied, but the top's gates take theirs in the RTL, so the OR drives
-# a net with no load, which has no parasitics.
-set either [$block findInst clock_gate_test_enable_or]
-set either_net [$block findNet clock_gate_test_enable]
-if {$either ne "NULL" && $either_net ne "NULL" && [llength [$either_net getITerms]] == 1
-    && [llength [$either_net getBTerms]] == 0} {
-  odb::dbInst_destroy $either
-  odb::dbNet_destroy $either_net
-  puts "ECO: unloaded clock_gate_test_enable_or removed"
 }
 
 # Repair

@@ -33,7 +33,7 @@ TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chain
   $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_tile_gates.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-TOP_GRT_INPUTS = $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
+TOP_GRT_INPUTS = $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
@@ -69,7 +69,8 @@ $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	@$(call top_hash,$(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/groute_layers.tcl $(ROOT)/flow/common/fastroute.tcl,$(TOP_ECO_SETTINGS))
+	@$(call top_hash,$(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/groute_layers.tcl $(ROOT)/flow/common/fastroute.tcl \
+	  $(ROOT)/scripts/handoff_spef.py,$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/gds.sha256: FORCE
 	@$(call top_hash,$(TILE_VIEWS)/iso_tile.gds)
@@ -97,7 +98,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
 	$(TOP_FLOW_MAKE) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha256
-	$(TOP_FLOW_MAKE) do-5_1_grt
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route

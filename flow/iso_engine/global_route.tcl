@@ -1,0 +1,50 @@
+# Global route of the top with its repair, run in place of the flow's stage
+#
+# The flow's stage routes the repair's changes incrementally with no room for
+# overflow, and on the top it stopped there with GRT-0232 at a few gcells at
+# the bank channels' mouths (top-route-10). Here every global route may end
+# with a little overflow, which detailed routing clears, and the first one
+# gets 100 rounds to remove it.
+
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the global route's parasitics
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Antennas by diodes alone: with the jumpers that the repair also lays, the
+# fanout buffers behind them came out at 5 to 10 ns of slew and setup fell
+# from -0.07 to -6.3 ns (top-route-10)
+repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
