@@ -35,16 +35,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-# Antennas by diodes alone: with the jumpers that the repair also lays, the
-# fanout buffers behind them came out at 5 to 10 ns of slew and setup fell
-# from -0.07 to -6.3 ns (top-route-10)
+# Antennas by diodes alone, and the jumpers left to detailed routing
 repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(TOP_FLOW)/global_route_final.tcl

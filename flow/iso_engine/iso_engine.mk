@@ -33,7 +33,7 @@ TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chain
   $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_tile_gates.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-TOP_GRT_INPUTS = $(TOP_HOOKS)/global_route.tcl $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
+TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_final.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_SETTINGS = MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
