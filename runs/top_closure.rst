@@ -1,0 +1,153 @@
+Top closure (top-route-10)
+==========================
+
+top-route-10 starts again from synthesis on the frozen RTL and the tile of
+tile-route-5. It takes on the misses of top-route-9 by their causes:
+parasitics that the flow estimated below sign-off's, a merge spread over the
+whole spine, the tile clock gates far from the tiles, and control logic that
+followed the register port to the spine's bottom edge.
+
+Flow against sign-off
+---------------------
+
+Sign-off's timing scripts of the top-route-9 run settle the two questions of
+the records. The standard-cell Liberty is the platform's
+``sg13g2_stdcell_slow_1p08V_125C.lib`` and its fast twin, the same files the
+flow reads (the SRAM views differ from the kit's by one number format). The
+parasitics come from OpenRCX with the kit's ``IHP_rcx_patterns.rules``, the
+flow's file too, with the via resistances of the technology LEF; sign-off
+then writes the slow corner's SPEF with ``*C_UNIT 1.12 PF`` and the fast
+corner's with ``0.88``. The flow estimated every corner at nominal
+capacitance, and with the platform's via resistance of 2 ohm against the
+LEF's 20.
+
+``flow/common/set_rc.tcl`` now gives the estimates sign-off's corners, layer
+by layer, and each timing view is written from the SPEF of its own corner
+(``flow/common/views.tcl``). The ECO stage reads its extraction the same way.
+
+The figures below are all at the slow corner with these corners in place.
+
+The merge by its data flow
+--------------------------
+
+``flow/iso_engine/spine_regions.tcl`` gives each merge stage a region of the
+spine. A merge cell belongs to the stage whose registers it feeds, found by
+walking back from each stage's registers to the registers before them. The
+capture registers and pair merge of tiles 2 and 3 sit across the bottom of
+the spine, the ranking and output stages above them, level with the
+``cand_*`` pins, and those of tiles 0 and 1 and of tiles 4 and 5 in the left
+and right 40% of the spine's upper half. The two lower regions are sized for
+32% of their area in cells (the placer's padding makes that about 41%,
+below the placement density of 0.50).
+
+Two first tries failed and shaped the result:
+
+- With a region for the framer and the sequencer as well (all their cells, as
+  a band or as a column), global placement diverged (GPL-0305): the control
+  region's overflow stood at 0.12 while its penalty grew to 1e30. The row
+  registers are pulled by the tower pins and all six bank channels. They are
+  now free, and only the control logic of the framer and the sequencer
+  (1,106 cells) has a region in the middle of the spine.
+- Without that region the control logic followed the register port to the
+  spine's bottom edge. ``tower_valid`` then ran 2.4 mm, from its pin at
+  y = 962 um down to y = 300 um and up to bank 5's command register, and the
+  built tree missed by 0.85 ns on it (102 endpoints from ``tower_valid``
+  also missed in top-route-9's sign-off run, worst -0.818 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (slow corner, sign-off's RC corner)
+     - top-route-10
+   * - placed, ideal clocks, after repair
+     - WNS -0.03 ns, TNS -0.04 ns
+   * - built tree, after repair
+     - WNS -0.00 ns, hold +0.05 ns
+   * - first global route
+     - no overflow after 14 extra rounds, 31.5% of the derated tracks, 6.32 m
+       of wire (top-route-9: 36.6%)
+   * - global route, before repair
+     - setup -0.49 ns (375 endpoints), hold -1.00 ns (780 endpoints)
+
+Keeping the lower merge regions 60 um off the spine's edges, where the nets
+into the channels run, was tried once: the first global route then kept 3
+overflows after 30 rounds and its wire grew to 6.75 m. It was not kept.
+
+Clock tree
+----------
+
+Each tile's clock gate now stands beside its tile's ``clk`` pin with an
+``sg13g2_buf_8`` after it (``cts_tile_gates.tcl``, before the tree is
+built), so the tree carries the clock to the gate and the pin sees a short
+wire. On the built tree's placement estimate the tile pins are clocked at
+2.62 to 2.77 ns, against 3.25 to 4.36 ns routed in top-route-9, and the top's
+own flops at up to 4.00 ns. With the tile's 1.15 ns from its pin, the tree
+plans every flop at or below about 4.0 ns, against the limit of 5.1 ns.
+
+Two more tries to keep the clock nets off the SRAM rows failed and were
+taken out again. The global route's estimate showed the tree's leaf nets to
+the bank clock gates in the right column's read channels detoured round the
+SRAM rows: one grew from 0.21 to 0.48 pF, the gate of bank 4 saw 1.7 ns on
+its clock pin, and bank 4's flops came out at 6.7 ns, with hold into them at
+-1.4 ns before repair.
+
+- Clock buffers at the spine's edge, level with each channel, added after
+  the tree: 269 buffers, and bank 4's flops at 5.98 ns on placement
+  parasitics, since the tree was no longer balanced.
+- The same buffers added before the tree, so that it balances the branches
+  behind them: the tree builder then put in 524 to 571 delay buffers and no
+  SRAM was left clocked early.
+
+Repair chains
+-------------
+
+``repair_timing`` strung up to 14 single-fanout ``sg13g2_buf_1`` rebuffer
+cells on side paths (1.5 ns from ``tower_first`` to the framer's write slot).
+Chains of four or more are taken out after the placement's and the tree's
+repairs, and the repair is run again (``flow/common/rebuffer_chains.tcl``).
+Taken out alone, without the control region, they did not help: the path
+they sat on was not the worst one.
+
+Global route
+------------
+
+The flow's own global-route stage routes the repair's changes incrementally
+without room for overflow, and stopped there with GRT-0232 at the bank
+channels' mouths. ``global_route.tcl`` replaces it: every incremental route
+may end with a little overflow. The antenna repair's own incremental routes
+then took some nets round long detours (``u_merge/net6238``, 0.23 x 0.34 mm,
+got 6.1 mm of guides behind an ``sg13g2_buf_1`` and 10 ns of slew), and
+setup fell from -0.07 ns after the repair to -6.27 ns, with jumpers and
+diodes and again with diodes alone. ``global_route_final.tcl`` therefore
+routes every net again once the diodes are in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (top-route-10)
+     - Setup
+     - Hold
+   * - before repair
+     - -0.49 ns (375 endpoints)
+     - -1.00 ns (780 endpoints)
+   * - after repair
+     - -0.07 ns
+     - -0.01 ns
+   * - after the antenna repair (1,316 diodes and more in four rounds)
+     - -6.27 ns (TNS -237 ns)
+     - -0.15 ns
+   * - every net routed again
+     - -0.73 ns (TNS -15.8 ns)
+     - -0.78 ns
+
+The last route ends without overflow at 32.0% of the derated tracks, with
+223 nets still over the antenna ratio for detailed routing's repair. That
+route was run from the stage's saved database with the committed
+``global_route_final.tcl``; the stage's earlier steps are unchanged. The
+stage did not reach the margin that item 4 of the closure plan asks before
+detailed routing (about 1 ns of setup on sign-off-correlated parasitics);
+top-route-10 was routed anyway to measure the routed gap.
+
+The derates that the kit's notes advise were tried once more on this
+placement: 0.45 and 0.35 on Metal2 and Metal3 still overflowed after 27 extra
+rounds, and the run was stopped. The flow keeps 0.30, 0.20, 0.15 and 0.10.

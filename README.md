@@ -9,15 +9,11 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 
 ![Routed top level, run top-route-9](runs/iso_engine_routed.png)
 
-The design is **not signed off**. The tile `iso_tile` is routed to GDS and its own sign-off run
-gives SIGNOFF PASS (run tile-route-4, recorded in `runs/signoff.csv`, and again at the RTL freeze;
-picture in `runs/iso_tile_routed.png`). The top (run top-route-9) is routed to GDS with no
-router, DRC, LVS or antenna violations. Its whole sign-off run misses on timing (setup by 1.66 ns
-on merge paths, hold by 0.084 ns), on slew and capacitance of long nets, and on clock slew at eight
-clock pins (159 ps against 150 ps); the other checks pass, the gate simulation of both netlists
-too. The timing ECO that should repair them does not yet route its repair, so the
-top is finished without it (`runs/top_route.rst`, `runs/top_signoff.rst`, picture in
-`runs/iso_engine_routed.png`). See Status.
+The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
+SIGNOFF PASS (tile-route-5, on the flow that now times at sign-off's RC corners). The top is open:
+its latest routed layout, top-route-10, is described in `runs/top_closure.rst`, with its sign-off
+figures in the table below and every open item in `signoff/pending`. The release run of the
+hand-off set has not been made. See Status.
 
 ## RTL freeze
 
@@ -38,26 +34,24 @@ sign-off run). The outline figures for the floorplan are:
 | Event rate | one event every 63 cycles or faster | every 40 cycles (back to back) | sign-off bench, `test=back_to_back` |
 | Latency, last tower beat to last candidate beat | at most 22 cycles (42 at four lanes) | 22 (42 at four lanes, also right after a dropped event) | sign-off bench, `test=workload`; `tests/four_lanes.sh` (workload, back_to_back, framing) |
 | Seed positions per tile per cycle | 4 to 6 | 6 | tile-synth-1 |
-| Tile cells (plan: about 17,000) | | 15,290 synthesised, 17,391 placed | tile-synth-1, tile-route-4 |
+| Tile cells (plan: about 17,000) | | 15,290 synthesised, 17,409 placed | tile-synth-1, tile-route-5 |
 | Top's own cells (plan: about 12,000) | | 12,327 at the first synthesis | tile-synth-1 record |
 | Tile outline | 1:2, 58% starting utilization, pins on one long edge | 869.76 x 434.70 um, 58.01%, all pins south | tile-place-1 |
-| Tile timing, routed | setup at slow, hold at fast, 5% OCV | setup +0.186 ns, hold +0.040 ns | tile-route-4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | tile-route-4 |
-| Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.29 ns with the sign-off's clk driver | tile-route-4 |
-| Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.055% | tile-route-4 |
+| Tile timing, routed | setup at slow, hold at fast, 5% OCV | setup +0.182 ns, hold +0.031 ns | tile-route-5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | tile-route-5 |
+| Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.30 ns with the sign-off's clk driver | tile-route-5 |
+| Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5 |
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,742 synthesised (merge 11,458) | top-route-1 |
-| Top setup slack, placed, slow corner | within 5% of 7.14 ns (-0.36 ns) | -0.01 ns (TNS -0.01 ns) | top-route-1 |
-| Top setup and hold after the clock tree | | +0.08 ns, +0.05 ns (repair margins 0.1 and 0.05 ns) | top-route-1 |
-| Top global-route overflow | none | none (30% of the derated tracks in use) | top-route-1 |
-| Top placement density | | 0.50: the merge fills the spine (0.11 signal pins per um2 in its densest 50 um bin, 0.27 at 0.60) | top-route-7 |
-| Top global-route overflow at density 0.50 | none | none (36% of the derated tracks in use) | top-route-7 |
-| Top detailed routing | no violations | no violations after ten passes (22 minutes) and no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns, merge paths), hold -0.084 ns; no timing ECO, since the ECO stage does not yet route its repair | top-route-9 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | 3.01 to 5.92 ns at the slow corner: over the limit at flops inside the tiles, whose clock gates drive the tiles' clock pins unbuffered | top-route-9, `make flat-timing` |
-| Idle power | at most 15% of full load | 8.27% (8.527 of 103.169 mW, standard cells, typical corner); the check fails on one unloaded OR gate without parasitics | top-route-9, `make idle-power` |
+| Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, merge stages in regions by their data flow; WNS -0.03 ns (TNS -0.04 ns) with ideal clocks | top-route-10 |
+| Top detailed routing | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
+| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.03 ns; built tree -0.00 ns, hold +0.05 ns; global route -0.73 ns, hold -0.78 ns | top-route-10 |
+| Top global-route overflow | none | none (32.0% of the derated tracks in use) | top-route-10 |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.62 to 2.77 ns, top flops up to 4.00 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-10 tree, top-route-9 `make flat-timing` |
+| Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
 | Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
-| Top power, workload at the typical corner | | 74.85 mW (55.51 mW of it in the SRAMs) | top-route-9, sign-off |
+| Top power, workload at the typical corner | | 74.85 mW over the whole workload run: 19.34 mW in the top's own cells and clock network, 49.39 mW in the six tiles, 6.12 mW in the twelve SRAMs | top-route-9, sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
@@ -93,10 +87,10 @@ test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, th
 the tile's flow through global placement with its flow checks, the floorplan check (and its
 deliberate failure on a bad tile), `signoff run --early` on the placed tile, the top's flow through
 placement on the tile's committed views (`views/iso_tile`) and `signoff run --early` on it, the
-four-state reset simulation with its deliberate failures, and the TopMetal2 spacing and strict
+four-state reset simulation and the clock-gating test with their deliberate failures, and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
 passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone took about
-21 minutes.
+23 minutes.
 
 ## Building
 
@@ -108,11 +102,11 @@ passed and failed steps. `.ci/run` installs what it needs and calls it; a clean 
 | `make tile-picture` | the small picture of the routed tile in `runs/` |
 | `make top-place` | the top through placement and its setup repair (`build/iso_engine`) |
 | `make top-groute` | a trial global route of the placed top, with its overflow by region |
-| `make top-gds` | the top through the clock tree, global and detailed routing, the timing ECO (flow variant `eco`), fill and GDS |
+| `make top-gds` | the top through the clock tree, global and detailed routing, fill and GDS; `make top-eco` runs the timing ECO on the routed top (flow variant `eco`) |
 | `make top-routed-picture` | the small picture of the routed top in `runs/` |
-| `make top-views`, `make handoff` | the top's LEF and Liberty at each corner; the hand-off set (GDS, LEF, Liberty, netlists, SPEF, SDC of both levels) in `build/handoff/iso_engine` |
+| `make top-views`, `make handoff`, `make handoff-check` | the top's LEF and Liberty at each corner; the hand-off set of both levels with its manifest in `build/handoff`, and its views checked against the layout (`doc/handoff.rst`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the checks of our own |
-| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `strict-antenna`, `four-state` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input |
+| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `strict-antenna`, `four-state`, `clock-gating` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input |
 
 Each stage is redone when the content of its inputs changes (`flow/common/stamps.mk`), not their
 dates. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
@@ -120,39 +114,26 @@ dates. `build/` may be a link to a cache folder; every result is rebuilt from co
 ## Status
 
 Closed: the specification, interface and design review, the reference model, the RTL of both
-levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench with ten runs and the
-four-lane test (now with the framing run), coverage (in CI through the sign-off command: 100% of
-lines and 99.6% of branches at the top, no exclusions) and mutants at both levels (top: 29 of 30 and
-19 of 20 control mutants caught), constraints by mode, the tile from RTL to a signed-off GDS
-(SIGNOFF PASS again at the RTL freeze), and the top through placement, clock tree (with the SRAMs
-clocked early, as planned), global route without overflow and detailed routing with no router,
-DRC, LVS or antenna violations, finished to GDS (top-route-9), with its LEF, its Liberty views
-(one corner a session) and the hand-off set built from it (`make handoff`). The top's early
-sign-off run and its flow through placement are in CI.
+levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench, the four-lane test,
+coverage and mutants at both levels, constraints by mode, the tile from RTL to a signed-off GDS
+(tile-route-5), and the top through placement, clock tree, global and detailed routing to GDS.
+The flow now times at sign-off's RC corners at every stage, and the tile's views are written from
+their own corner's SPEF. The hand-off set (`make handoff`, `doc/handoff.rst`) and its checks
+against the layout build on the finished layouts.
 
-Open, each with its reason in `signoff/pending`:
-- the top's timing. Its whole sign-off run on top-route-9 (`runs/top_signoff.rst`) ends SIGNOFF
-  OPEN, with 27 checks passed. It misses setup
-  by 1.66 ns on merge paths whose wires the router detoured (up to 0.6 pF on a 517 um two-pin
-  net), hold by 0.084 ns, the slew and capacitance limits on those long nets, the reset bypass in
-  shift (-0.26 ns), and clock slew at eight clock pins (159 ps against 150 ps). Every other check
-  passes, the gate simulation of both netlists among them;
-- the timing ECO (`make top-eco`), which should repair those misses on the routed database,
-  does not yet route its repair: the router cannot read back some of its own wires, an incremental
-  route of the changed nets did not end, and a full route of the repaired top stops when antenna
-  repair congests the guides (DRT-0352). A sixth try, with more global-route iterations, ends its
-  global route without overflow and gets past that stop. The tries are in `runs/top_route.rst`. The top is
-  therefore finished from the base run (`TOP_FINAL_VARIANT = base`);
-- the clock insertion delay reaches 5.92 ns (limit 5.1 ns) at flops inside the tiles: each tile's
-  clock gate drives the wire to the tile's clock pin unbuffered;
-- the checks of our own have each been seen to fail on a bad input (`make flat-timing-fails`,
-  `scan-flush-fails`, `scan-flush-top-fails`, `idle-power-fails`, `topmetal2-spacing-fails`,
-  `strict-antenna-fails`, `four-state-fails`) and have run on top-route-9: the scan flush
-  (seven chains, 11,870 flops), TopMetal2 spacing and the strict antenna deck pass, idle power is
-  8.27% of full load, flat timing shows the slack above and the insertion delay, and flat timing
-  and idle power fail on one unloaded OR gate without parasitics, which only the ECO removes. Neither level's SDC limits clock-path slew, so no clock-pin slew measurement is due.
+Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
+- the top's timing. The placement (merge stages by their data flow, the framer's control logic
+  in the middle of the spine) and the tree (each tile's clock gate and a buffer at its clock pin)
+  close on placement estimates, but the global route loses 0.7 ns of setup and hold: the tree's
+  leaf nets to the bank clock gates detour round the SRAM rows, and the antenna repair's own
+  routes detoured some data nets. top-route-10 is routed to measure the routed gap;
+- the timing ECO still routes the whole top again, which the closure plan does not count as an
+  ECO;
+- the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
+  the new tree;
+- the release run (`make signoff` from a clean checkout) and release 1.0.
 
-Known weaknesses that pass their bars: two of the top's drawn mutants survive the bench. One holds
-the bank gate enable open, which only costs power and shows at no port. The other lets a tile take
-rows after its row 19, which the top never sends; the tile unit test in CI now sends such rows and
-fails on that mutant. Three of the tile's drawn mutants survive at its level.
+Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off bench, since it
+shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
+survive too, with the reasons in `runs/mutants.rst`. The views' boundary timing differs from the
+layout's on inputs with long wires inside the block (`doc/handoff.rst`).
