@@ -4,8 +4,9 @@ Runs
 The RTL is frozen at commit b8d82f7, which opens the tile clock gates
 during reset after the top's first full sign-off run (top-route-6b). The
 runs from top-route-4 to top-route-7 are on the RTL before it, top-route-8
-and top-route-9 on the frozen RTL. The tile's own netlist is the same on both, and its
-sign-off run passes again at the freeze (SIGNOFF PASS, 28 checks). The freeze fixes the outlines: the tile at 869.76 x 434.70 um
+to top-route-10 on the frozen RTL. The tile's own netlist is the same on both, and its
+sign-off run passes again at the freeze (SIGNOFF PASS, 28 checks). top-route-10 uses
+tile-route-5, the tile built again on the flow that times at sign-off's RC corners. The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
 2,336.04 um square (top-route-1).
 
@@ -248,3 +249,13 @@ that measures them.
      - 0 router violations, 0 DRC markers, 0 antenna violations
      - 571,242 (66.1% with macros)
      - top_route.rst, top_signoff.rst
+   * - top-route-10
+     - iso_engine
+     - detailed routing, stopped at pass 6 (1,043 violations); no sign-off run
+     - -0.73 (global route, sign-off's RC corners)
+     - -15.8
+     - -0.78 (global route)
+     - none (32.0% of derated tracks)
+     - 1,043 router violations at pass 6
+     -
+     - top_closure.rst

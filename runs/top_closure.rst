@@ -151,3 +151,32 @@ top-route-10 was routed anyway to measure the routed gap.
 The derates that the kit's notes advise were tried once more on this
 placement: 0.45 and 0.35 on Metal2 and Metal3 still overflowed after 27 extra
 rounds, and the run was stopped. The flow keeps 0.30, 0.20, 0.15 and 0.10.
+
+Detailed routing (top-route-10)
+-------------------------------
+
+Detailed routing of the last global route converged more slowly than
+top-route-9's and had not ended at landing; the run was stopped with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-route-9
+     - top-route-10
+   * - 0
+     - 41,428
+     - 41,903
+   * - 4
+     - 794
+     - 2,228
+   * - 6
+     - 
+     - 1,043 (Metal2: 359 spacing, 454 shorts)
+
+Four passes in five are on Metal2, which the global route derates by 0.30
+only. The routed wire after pass 6 is 5.63 m, against 6.42 m in top-route-9.
+No extraction, sign-off run or check of our own exists for top-route-10, so
+its routed timing, the insertion delay of the new tree and the gap between
+the flow's figures and sign-off's are still to be measured. The routed
+layout in the README and in ``iso_engine_routed.png`` stays top-route-9's.

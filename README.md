@@ -11,8 +11,9 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
 SIGNOFF PASS (tile-route-5, on the flow that now times at sign-off's RC corners). The top is open:
-its latest routed layout, top-route-10, is described in `runs/top_closure.rst`, with its sign-off
-figures in the table below and every open item in `signoff/pending`. The release run of the
+its last sign-off run is on top-route-9, and top-route-10, which reworks the placement, the clock
+tree and the global route, had not finished its detailed routing at landing
+(`runs/top_closure.rst`). Every open item is in `signoff/pending`. The release run of the
 hand-off set has not been made. See Status.
 
 ## RTL freeze
@@ -126,7 +127,8 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
   in the middle of the spine) and the tree (each tile's clock gate and a buffer at its clock pin)
   close on placement estimates, but the global route loses 0.7 ns of setup and hold: the tree's
   leaf nets to the bank clock gates detour round the SRAM rows, and the antenna repair's own
-  routes detoured some data nets. top-route-10 is routed to measure the routed gap;
+  routes detoured some data nets. The detailed routing of top-route-10 had not ended at landing
+  (1,043 violations after six passes, most on Metal2), so its routed timing is not yet measured;
 - the timing ECO still routes the whole top again, which the closure plan does not count as an
   ECO;
 - the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
