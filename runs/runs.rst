@@ -251,11 +251,11 @@ that measures them.
      - top_route.rst, top_signoff.rst
    * - top-route-10
      - iso_engine
-     - detailed routing, stopped at pass 6 (1,043 violations); no sign-off run
+     - detailed routing, stopped after pass 8 (755 violations); no sign-off run
      - -0.73 (global route, sign-off's RC corners)
      - -15.8
      - -0.78 (global route)
      - none (32.0% of derated tracks)
-     - 1,043 router violations at pass 6
+     - 755 router violations after pass 8
      -
      - top_closure.rst

@@ -173,6 +173,9 @@ top-route-9's and had not ended at landing; the run was stopped with it.
    * - 6
      - 
      - 1,043 (Metal2: 359 spacing, 454 shorts)
+   * - 8
+     - 
+     - 755
 
 Four passes in five are on Metal2, which the global route derates by 0.30
 only. The routed wire after pass 6 is 5.63 m, against 6.42 m in top-route-9.

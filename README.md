@@ -128,7 +128,7 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
   close on placement estimates, but the global route loses 0.7 ns of setup and hold: the tree's
   leaf nets to the bank clock gates detour round the SRAM rows, and the antenna repair's own
   routes detoured some data nets. The detailed routing of top-route-10 had not ended at landing
-  (1,043 violations after six passes, most on Metal2), so its routed timing is not yet measured;
+  (755 violations after eight passes, most on Metal2), so its routed timing is not yet measured;
 - the timing ECO still routes the whole top again, which the closure plan does not count as an
   ECO;
 - the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
