@@ -23,7 +23,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # arrival at the port registers, which exists only once the tree is built,
 # so cts_repair.tcl then reads the SDC again before it repairs setup and
 # hold at both corners.
-export PRE_CTS_TCL = $(TOP_FLOW)/cts_tile_gates.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc
 export POST_CTS_TCL = $(TOP_FLOW)/cts_sram_early.tcl

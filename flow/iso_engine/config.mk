@@ -66,6 +66,12 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/unit_buffers.tcl
 # (0.27 signal pins per um2 in its densest 50 um bins), where detailed routing
 # stalled on Metal2. At 0.50 the merge fills the whole spine (0.11).
 export PLACE_DENSITY = 0.50
+# Even so, global placement packed 50 um bins of the merge's ranking stage to
+# 76 to 85% of cell area and 0.20 signal pins per um2, and detailed routing
+# did not converge there (top-route-10). Two sites of padding a side in
+# global placement and one in every legalisation keep the cells apart.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

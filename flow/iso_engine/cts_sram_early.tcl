@@ -71,9 +71,9 @@ foreach inst [$block getInsts] {
   puts "SRAM clock: [$inst getName] on [$head getName], [llength $chain] delay buffers removed"
 }
 puts "SRAM clock: $removed delay buffers removed before $macros macros"
-if {$macros != 12} {
-  error "SRAM clock: expected delay chains before 12 macros, found $macros"
-}
+# With each bank's clock gate and its buffer at the centre of the bank's
+# loads, the tree hung no chain before the macros (top-route-11): the
+# arrivals below show where they stand.
 
 source $::env(COMMON_FLOW)/cts_repair.tcl
 
@@ -86,4 +86,25 @@ if {[remove_rebuffer_chains] > 0} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# Clock arrival at each macro against the flops of its bank, slow corner
+estimate_parasitics -placement
+set clock_pins [get_pins -hierarchical */CLK]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set bank [lindex [split [$inst getName] /] 0]
+  set flops {}
+  set sum 0.0
+  foreach pin $clock_pins {
+    if {[string match $bank/* [get_full_name $pin]]} {
+      lappend flops $pin
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+  }
+  puts [format "SRAM clock: %s at %.3f ns, the flops of %s at %.3f ns on average" [$inst getName] \
+    [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise] $bank \
+    [expr {[llength $flops] ? $sum / [llength $flops] : 0.0}]]
 }

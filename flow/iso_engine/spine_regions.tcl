@@ -96,9 +96,13 @@ dict for {name insts} $spine_groups {
 
 # Boxes in microns, from the spine's edges and the tiles' read channels. The
 # bottom pair merge and the ranking stage get the heights that hold their
-# cells at 32% of the area, which the placer's padding takes to about 41%,
-# below the placement density. The band above the ranking stage is left to
-# the framer and the sequencer at 40%. Their control logic is held in the
+# cells at 27% of the area. The placer pads every cell by two sites a side
+# (the merge's cells average 7.1 sites), which takes that to about 40%,
+# below the placement density: at 32% without padding, global placement
+# packed 50 um bins of the ranking stage to 76 to 85% of cell area and 0.20
+# signal pins per um2, and detailed routing stalled there on Metal2
+# (top-route-10). The band above the ranking stage is left to the framer and
+# the sequencer at 35%. Their control logic is held in the
 # middle of that band, since left free it followed the register port to the
 # spine's bottom edge and took tower_valid 2.4 mm round to bank 5. The row
 # registers stay free: held in the band with the rest, they made the placer
@@ -109,10 +113,10 @@ set left [expr {$::spine_left / double($dbu)}]
 set right [expr {$::spine_right / double($dbu)}]
 set width [expr {$right - $left}]
 set column [expr {0.4 * $width}]
-set rank_bottom [expr {$channel_2 + [dict get $cell_area merge_23] / (0.32 * $width)}]
-set rank_top [expr {$rank_bottom + [dict get $cell_area merge_rank] / (0.32 * $width)}]
-set control_top [expr {$rank_top + $framer_area / (0.4 * $width)}]
-set control_height [expr {[dict get $cell_area control] / (0.33 * 0.5 * $width)}]
+set rank_bottom [expr {$channel_2 + [dict get $cell_area merge_23] / (0.27 * $width)}]
+set rank_top [expr {$rank_bottom + [dict get $cell_area merge_rank] / (0.27 * $width)}]
+set control_top [expr {$rank_top + $framer_area / (0.35 * $width)}]
+set control_height [expr {[dict get $cell_area control] / (0.27 * 0.5 * $width)}]
 set control_bottom [expr {($rank_top + $control_top - $control_height) / 2}]
 set spine_boxes [dict create \
   control [list [expr {$left + 0.25 * $width}] $control_bottom [expr {$right - 0.25 * $width}] \
