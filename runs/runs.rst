@@ -4,7 +4,7 @@ Runs
 The RTL is frozen at commit b8d82f7, which opens the tile clock gates
 during reset after the top's first full sign-off run (top-route-6b). The
 runs from top-route-4 to top-route-7 are on the RTL before it, top-route-8
-to top-route-10 on the frozen RTL. The tile's own netlist is the same on both, and its
+to top-route-11 on the frozen RTL. The tile's own netlist is the same on both, and its
 sign-off run passes again at the freeze (SIGNOFF PASS, 28 checks). top-route-10 uses
 tile-route-5, the tile built again on the flow that times at sign-off's RC corners. The freeze fixes the outlines: the tile at 869.76 x 434.70 um
 (58.01% measured starting utilization, tile-place-1) and the top at
@@ -257,5 +257,17 @@ that measures them.
      - -0.78 (global route)
      - none (32.0% of derated tracks)
      - 755 router violations after pass 8
+     -
+     - top_closure.rst
+   * - top-route-11
+     - iso_engine
+     - detailed routing: 0 violations after pass 11, then the routing around the antenna
+       repair's 640 diodes (581 violations after eight more passes at landing); no sign-off run
+     - -3.19 (global route, last full route, sign-off's RC corners); -9.02 after a second
+       repair and its incremental route
+     - -110
+     - -0.65 (global route)
+     - none (36.0% of derated tracks)
+     - 0 router violations before the antenna repair
      -
      - top_closure.rst

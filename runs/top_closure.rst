@@ -183,3 +183,171 @@ No extraction, sign-off run or check of our own exists for top-route-10, so
 its routed timing, the insertion delay of the new tree and the gap between
 the flow's figures and sign-off's are still to be measured. The routed
 layout in the README and in ``iso_engine_routed.png`` stays top-route-9's.
+
+The detailed routing of top-route-10 was started once more from the saved
+global route. Its first three passes repeated the earlier run's counts
+exactly (41,903, 25,576 and 23,946 violations), and it was stopped at the
+fifth pass for top-route-11.
+
+top-route-11: padding, clock gates at their loads, and a second repair
+------------------------------------------------------------------------
+
+top-route-11 takes on the three causes that top-route-10 left (commit
+e41e6c7):
+
+- **Placement density.** The detailed router's violations in top-route-10
+  sat in the ranking stage (x 0.9 to 1.35 mm, y 0.7 to 1.0 mm: 1,241 of 1,241
+  after pass 5, 996 of them on Metal2). There global placement had packed
+  50 um bins to 76 to 85% of cell area and 0.20 signal pins per um2, although
+  the stage's region held its cells at 32% on average. Every cell of the top
+  is now padded by two sites a side in global placement and one in each
+  legalisation (the merge's cells average 7.1 sites), and the merge regions
+  are sized at 27% of raw cell area. The densest bins after global placement
+  fall to 0.148 signal pins per um2 and 70% of cell area.
+- **Clock gates.** The global route's estimate of top-route-10 showed each
+  bank clock gate (sg13g2_slgcp_1) driving 79 fF to the root of its bank's
+  tree 0.2 mm away: 0.50 ns of slew, 1.42 ns through the gate, and bank 1's
+  SRAMs clocked 0.46 ns after the framer rows that they capture (hold -0.64
+  ns). Every clock gate of the top now stands at the centre of its loads
+  with an sg13g2_buf_8 after it, the tile gates one row below their tiles'
+  clock pins as before (``cts_clock_gates.tcl``). The tree builder then hung
+  no delay chain before the SRAMs, and the SRAMs stand 0.8 ns ahead of their
+  banks' flops on the built tree (2.83 to 3.09 ns against 3.67 to 3.90 ns
+  on average).
+- **Clock port.** The clock port's net ran 1.3 mm unbuffered from the pin to
+  the root buffer at the die's centre (0.43 pF, 1.1 ns at the slow corner on
+  the global route's estimate). Five sg13g2_buf_16 now repeat it up the
+  spine. The tree builder balances every sink to the tiles' flops, so the
+  insertion delay of the top's flops did not fall (3.7 to 3.9 ns on average,
+  4.05 ns at most, tile pins 2.49 to 2.67 ns).
+- **A repair after the last route.** The last global route of top-route-10
+  moved the timing from -0.07 to -0.73 ns; the repair now runs again after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-route-11 (slow corner, sign-off's RC corners)
+     - Setup
+     - Hold
+   * - placed (ideal clocks)
+     - -0.04 ns (TNS -0.22 ns)
+     -
+   * - built tree
+     - -0.09 ns
+     - +0.05 ns
+   * - first global route (7.15 m of wire, 35.6% of the derated tracks, no
+       overflow)
+     - -7.55 ns
+     - -0.51 ns
+   * - after the repair
+     - -0.09 ns
+     - -0.16 ns
+   * - every net routed again around 1,698 diodes (7.23 m, 36.0%, no overflow)
+     - -3.19 ns (TNS -110 ns)
+     - -0.65 ns
+   * - after the second repair
+     - -0.06 ns
+     - -0.10 ns
+   * - after the incremental route of the second repair's 42 new buffers
+     - -9.02 ns (TNS -99 ns)
+     - -0.12 ns
+
+The last step undid the repair: the incremental route took two of the
+changed nets in the merge round the crowded stage, 0.65 pF each behind an
+sg13g2_nand2_1, with 3.8 and 6.0 ns of slew on the worst path
+(``u_merge/pair_01[157]`` to ``u_merge/behind_01_45[49]``); 77 endpoints
+miss. The wire grew by 13% over top-route-10's, since the padded cells
+stand further apart.
+
+Detailed routing of top-route-11 started from that global route, -9.02 ns
+and all. With the padded placement it converged where top-route-10's had
+not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-route-10
+     - top-route-11
+   * - 0
+     - 41,903
+     - 40,758
+   * - 1
+     - 25,576
+     - 17,645
+   * - 2
+     - 23,946
+     - 15,784
+   * - 3
+     -
+     - 1,878
+   * - 4
+     - 2,228
+     - 516
+   * - 6
+     - 1,043
+     - 160
+   * - 8
+     - 755
+     - 111
+   * - 11
+     -
+     - 0
+
+The routed wire is 6.42 m. The antenna check that follows found 269 nets
+over the ratio, and its repair placed 640 diodes; the detailed routing
+around them started again from 16,059 violations and stood at 581 (221
+Metal2 shorts) after eight more passes, about four minutes each on two of
+its eight threads, when this record was written.
+
+Where the global route loses the repair
+---------------------------------------
+
+The guides of top-route-11's last global route show the detours that undo
+each repair. Summing each net's guide boxes (an overcount, since the boxes
+of a net's layers overlap) against the half-perimeter of its pins, the 25
+worst nets each carry 2.8 to 6.3 mm more guide than their span: a two-pin
+merge net of 128 um (``u_merge/_01275_``) has 4.26 mm of guides, and row
+bits of the framer (``row[206]``: 7.3 mm for 1.05 mm) and buffered nets at
+the spine's edge follow. The detailed router's last violations sit at the
+same places: x 0.8 to 1.0 mm, on both sides of the spine's left edge, where
+the left column's channels meet the spine, at heights of 0.7 to 0.8 and 1.0
+to 1.1 mm (599 of 632 after the antenna repair's fifth pass).
+
+Three more tries on top-route-11's built tree, each judged at global route:
+
+- ``-critical_nets_percentage 10`` on both full routes: the first route and
+  the last came out identical to the unit (7,153,768 um and 7,230,412 um of
+  wire, -7.55 and -3.19 ns). Not kept.
+- An electrical repair after the second repair's incremental route, to
+  buffer the nets that it detoured: -4.97 ns, TNS -149 ns (from -9.02 ns,
+  TNS -99 ns). Not kept, and the second repair was taken out again, so the
+  stage ends after its last full route (-3.19 ns on top-route-11).
+- The kit's advised derates, 0.50 on Metal2 and 0.35 on Metal3, on this
+  padded placement: the first route still had overflow after 126 extra
+  rounds (85 minutes), and was stopped.
+
+An ECO that routes only what it changes
+---------------------------------------
+
+``eco.tcl`` no longer routes the whole top again. It keeps the base run's
+global route, repairs at sign-off's RC corners, removes the wires of the
+nets whose pins changed or moved, routes them incrementally, and lets the
+detailed router route them among the kept wires. The router refuses some
+kept wires as it reads them (DRT-1010, non-orthogonal wires that end on
+off-grid pins): the stage reads the nets that it names from its own log,
+removes their wires too, and routes again.
+
+It was run on top-route-9's routed database, the last one at hand, with the
+placement padding of that run (none):
+
+- Before the repair, the ECO's own timing on the extraction at sign-off's RC
+  corners gave setup -1.66 ns and hold -0.04 ns; sign-off gave -1.657 ns
+  and -0.084 ns on the same layout. On this database the flow's figures
+  thus agree with sign-off's to a few ps in setup and miss 44 ps of hold
+  (sign-off's worst hold is a port path from ``scan_in[3]``).
+- Top-route-9 is far from closed, so the repair was large: 1,457 buffers
+  and 1,058 resized cells for 2,213 slew misses, 64 hold buffers, and 6,623
+  changed nets (wires of 5,102 removed).
+- The first routing attempt ended with DRT-1010 on 136 nets, as in the
+  earlier record.

@@ -1,8 +1,9 @@
 # Timing ECO on the routed top, run in the flow variant eco
 #
 # The base run's routed database is repaired for the last setup, hold, slew
-# and capacitance misses on its own extracted parasitics. Only new and
-# resized cells move; every net is then routed again, as in the base run.
+# and capacitance misses at sign-off's RC corners. Only new and resized
+# cells move, and only the nets whose pins changed or moved lose their wires
+# and are routed again: every other wire of the base run stays.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
@@ -53,8 +54,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
+# Repair, with the global route of the base run kept for the changed nets
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/groute_layers.tcl
+global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -75,60 +79,73 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets that changed, for the log
+# The nets whose pins changed or moved lose their wires; the incremental
+# global route gives them new guides, and detailed routing routes them among
+# the kept wires. (On top-route-9's routed database, with one net cleared,
+# the first pass among the kept wires ended at 262 violations, 198 of them
+# Metal1 spacing where the fill had stood, which the later passes repair.)
 set after [net_pins $block]
 set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && !([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    incr changed
-  }
-}
-puts "ECO: $changed nets changed"
-
-# Every net is routed again, globally and then in detail
-# Kept wires do not serve the router here. Read back, some wires that end
-# on an off-grid macro pin with an extended point (137 nets on the SRAM and
-# tile pin rows of top-route-9) stop it with DRT-1010 (non-orthogonal wire);
-# with those nets' wires removed as well, its first pass among the kept wires
-# stood at 478,348 violations at 60%, against 39,492 for the base run's
-# whole first pass. The incremental global route of the changed nets had not
-# ended after ten minutes for 5,023 nets. So the ECO routes as the base run
-# does: global route on the base run's layer capacities, then detailed
-# routing from the guides alone.
 set cleared 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  incr changed
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "ECO: wires of $cleared nets removed"
-source $::env(FASTROUTE_TCL)
-source $::env(TOP_FLOW)/groute_layers.tcl
-pin_access
-global_route -congestion_iterations 100 -allow_congestion \
+puts "ECO: $changed nets changed, wires of $cleared nets removed"
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
-# With the stock 30 extra iterations this global route kept an overflow of
-# one in two gcells, and the antenna repair after it congested the guides so
-# far that the router refused them (DRT-0352); with 100 it ends without
-# overflow (37.7% of the derated tracks).
-#
-# Antenna repair on the global route, as the flow's global-route stage does.
-# Without it, the first detailed route left 550 nets over the antenna ratio,
-# and the 869 diodes of the repair that followed congested the guides so far
-# that the router refused them (DRT-0352).
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
+# The router refuses some kept wires as it reads them (DRT-1010, a
+# non-orthogonal wire that ends on an off-grid pin; 137 nets on top-route-9's
+# SRAM and tile pin rows) and some pins of untouched nets (DRT-1231, no
+# access point). It names the nets in this stage's log: their wires are
+# removed too, they keep their guides, and the routing runs again.
+proc eco_route {route_args} {
+  set block [ord::get_db_block]
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
+  set log [file join $::env(LOG_DIR) $stem.log]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set offset [file size $log]
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    after 2000
+    set stream [open $log r]
+    seek $stream $offset
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {line name} [regexp -all -inline -line {DRT-(?:1010|1231)\].* net (\S+)\s*$} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error "ECO: detailed routing failed ($message) and named no net"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: routing attempt $attempt refused [llength $names] nets; their wires removed"
+  }
+  error "ECO: detailed routing failed three times"
+}
 
-# Routing, as the base run routes, then antenna repair on the rerouted nets
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
+eco_route $route_args
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_route $route_args
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log

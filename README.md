@@ -11,9 +11,10 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
 SIGNOFF PASS (tile-route-5, on the flow that now times at sign-off's RC corners). The top is open:
-its last sign-off run is on top-route-9, and top-route-10, which reworks the placement, the clock
-tree and the global route, had not finished its detailed routing at landing
-(`runs/top_closure.rst`). Every open item is in `signoff/pending`. The release run of the
+its last sign-off run is on top-route-9. top-route-11, which pads the placement and moves every
+clock gate to its loads, routed without violations before its antenna repair, but its global
+route loses the repair's timing and the routing around the antenna diodes had not ended at
+landing (`runs/top_closure.rst`). Every open item is in `signoff/pending`. The release run of the
 hand-off set has not been made. See Status.
 
 ## RTL freeze
@@ -44,12 +45,13 @@ sign-off run). The outline figures for the floorplan are:
 | Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5 |
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,742 synthesised (merge 11,458) | top-route-1 |
-| Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, merge stages in regions by their data flow; WNS -0.03 ns (TNS -0.04 ns) with ideal clocks | top-route-10 |
-| Top detailed routing | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
+| Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
+| Top detailed routing | no violations | no violations after eleven passes, then 269 nets over the antenna ratio; the routing around their 640 diodes had not converged at landing | top-route-11 |
+| Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
-| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.03 ns; built tree -0.00 ns, hold +0.05 ns; global route -0.73 ns, hold -0.78 ns | top-route-10 |
-| Top global-route overflow | none | none (32.0% of the derated tracks in use) | top-route-10 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.62 to 2.77 ns, top flops up to 4.00 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-10 tree, top-route-9 `make flat-timing` |
+| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns; global route, after the last route -3.19 ns (TNS -110 ns), hold -0.65 ns | top-route-11 |
+| Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
 | Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
 | Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
 | Top power, workload at the typical corner | | 74.85 mW over the whole workload run: 19.34 mW in the top's own cells and clock network, 49.39 mW in the six tiles, 6.12 mW in the twelve SRAMs | top-route-9, sign-off |
@@ -123,14 +125,18 @@ their own corner's SPEF. The hand-off set (`make handoff`, `doc/handoff.rst`) an
 against the layout build on the finished layouts.
 
 Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
-- the top's timing. The placement (merge stages by their data flow, the framer's control logic
-  in the middle of the spine) and the tree (each tile's clock gate and a buffer at its clock pin)
-  close on placement estimates, but the global route loses 0.7 ns of setup and hold: the tree's
-  leaf nets to the bank clock gates detour round the SRAM rows, and the antenna repair's own
-  routes detoured some data nets. The detailed routing of top-route-10 had not ended at landing
-  (755 violations after eight passes, most on Metal2), so its routed timing is not yet measured;
-- the timing ECO still routes the whole top again, which the closure plan does not count as an
-  ECO;
+- the top's timing after routing. top-route-11 pads every cell, so that the ranking stage of the
+  merge no longer stalls the detailed router (0 violations after eleven passes, where
+  top-route-10 still had 755 after eight), and puts every clock gate at the centre of its loads
+  with a buffer after it (the SRAMs then stand 0.8 ns ahead of their banks' flops). Its global
+  route still loses the repair's work: every full route moves the merge's nets (-3.19 ns after
+  the last one), and an incremental route after a repair took two merge nets round the crowded
+  stage (-9.02 ns). The routing around the antenna repair's 640 diodes had not converged at
+  landing, so top-route-11 has no sign-off run;
+- the timing ECO now routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it
+  has not yet finished on a routed top;
+- the reset in shift: the port's budget leaves the top about 1.5 ns to reach the tiles' reset
+  pins from `rst_n`, since the port delay counts from the top's flops, clocked at about 3.9 ns;
 - the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
   the new tree;
 - the release run (`make signoff` from a clean checkout) and release 1.0.
