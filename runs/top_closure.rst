@@ -351,3 +351,12 @@ placement padding of that run (none):
   changed nets (wires of 5,102 removed).
 - The first routing attempt ended with DRT-1010 on 136 nets, as in the
   earlier record.
+
+The placed picture (``iso_engine_placed.png``, top-route-11, flops in red)
+shows a dense column along the spine's left edge, from the bottom to the top
+tiles, where those hot spots lie. The 60 um strip at that edge (x 0.87 to
+0.93 mm, above 0.3 mm) holds 1,203 merge cells (182 of them flops), the 410
+unit buffers of the left column's channels, 456 cells of the framer (229
+row-register flops, which no region holds) and 167 fanout buffers: the
+merge's left regions, the framer's rows and every net into the left
+channels meet there.

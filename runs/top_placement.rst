@@ -79,4 +79,4 @@ logic levels; the output selection by index and the final exchange layers,
 tower_valid input into the sequencer (-2.6 to -3.6 ns). The plan's
 one-cycle paths are met: row register to SRAM data in +0.75 ns, SRAM data
 out to read register +0.90 ns, read register to tile input +1.37 ns.
-runs/iso_engine_placed.png showed this placement; it now shows top-route-10's (top_closure.rst).
+runs/iso_engine_placed.png showed this placement; it now shows top-route-11's (top_closure.rst).
