@@ -106,12 +106,16 @@ global_route -end_incremental -allow_congestion \
 # non-orthogonal wire that ends on an off-grid pin; 137 nets on top-route-9's
 # SRAM and tile pin rows) and some pins of untouched nets (DRT-1231, no
 # access point). It names the nets in this stage's log: their wires are
-# removed too, they keep their guides, and the routing runs again.
+# removed too, they keep their guides, and the routing runs again. It stops
+# at the first region with such wires, so each attempt names a new set (136
+# and then 117 nets on top-route-9's database) and gets further; every macro
+# net there ends in an extended point on its pin (5,187 nets), so the set
+# cannot be told from the database beforehand.
 proc eco_route {route_args} {
   set block [ord::get_db_block]
   set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
   set log [file join $::env(LOG_DIR) $stem.log]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
     set offset [file size $log]
     if {![catch {detailed_route {*}$route_args} message]} {
       return
@@ -137,7 +141,7 @@ proc eco_route {route_args} {
     }
     puts "ECO: routing attempt $attempt refused [llength $names] nets; their wires removed"
   }
-  error "ECO: detailed routing failed three times"
+  error "ECO: detailed routing failed twelve times"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
