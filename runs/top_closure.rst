@@ -350,7 +350,13 @@ placement padding of that run (none):
   and 1,058 resized cells for 2,213 slew misses, 64 hold buffers, and 6,623
   changed nets (wires of 5,102 removed).
 - The first routing attempt ended with DRT-1010 on 136 nets, as in the
-  earlier record.
+  earlier record. The stage removed their wires and routed again: the next
+  attempts named 117 and then 108 other nets, each stopping 10 to 20% into
+  the first pass. The database holds no non-orthogonal segment itself, and
+  every macro net ends in an extended point on its pin (5,187 nets), so the
+  refused nets cannot be found beforehand. The stage now allows twelve
+  attempts; that run had not ended at landing, so the ECO has not yet
+  routed a repair.
 
 The placed picture (``iso_engine_placed.png``, top-route-11, flops in red)
 shows a dense column along the spine's left edge, from the bottom to the top

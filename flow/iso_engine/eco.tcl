@@ -106,11 +106,11 @@ global_route -end_incremental -allow_congestion \
 # non-orthogonal wire that ends on an off-grid pin; 137 nets on top-route-9's
 # SRAM and tile pin rows) and some pins of untouched nets (DRT-1231, no
 # access point). It names the nets in this stage's log: their wires are
-# removed too, they keep their guides, and the routing runs again. It stops
-# at the first region with such wires, so each attempt names a new set (136
-# and then 117 nets on top-route-9's database) and gets further; every macro
-# net there ends in an extended point on its pin (5,187 nets), so the set
-# cannot be told from the database beforehand.
+# removed too, they keep their guides, and the routing runs again. Each
+# attempt stops early in its first pass and names a new set (136, 117 and
+# 108 nets on top-route-9's database); every macro net there ends in an
+# extended point on its pin (5,187 nets), so the set cannot be told from the
+# database beforehand.
 proc eco_route {route_args} {
   set block [ord::get_db_block]
   set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
