@@ -262,7 +262,7 @@ that measures them.
    * - top-route-11
      - iso_engine
      - detailed routing: 0 violations after pass 11, then the routing around the antenna
-       repair's 640 diodes (581 violations after eight more passes at landing); no sign-off run
+       repair's 640 diodes (41 violations at landing); no sign-off run
      - -3.19 (global route, last full route, sign-off's RC corners); -9.02 after a second
        repair and its incremental route
      - -110

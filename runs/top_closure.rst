@@ -298,7 +298,8 @@ The routed wire is 6.42 m. The antenna check that follows found 269 nets
 over the ratio, and its repair placed 640 diodes; the detailed routing
 around them started again from 16,059 violations and stood at 581 (221
 Metal2 shorts) after eight more passes, about four minutes each on two of
-its eight threads, when this record was written.
+its eight threads. It went on slowly, down to 41 violations after 33 passes
+in all, and had not ended at landing.
 
 Where the global route loses the repair
 ---------------------------------------
@@ -355,8 +356,10 @@ placement padding of that run (none):
   the first pass. The database holds no non-orthogonal segment itself, and
   every macro net ends in an extended point on its pin (5,187 nets), so the
   refused nets cannot be found beforehand. The stage now allows twelve
-  attempts; that run had not ended at landing, so the ECO has not yet
-  routed a repair.
+  attempts. In that run the fourth attempt refused 101 more nets, at about
+  ten minutes an attempt, and the run had not ended at landing, so the ECO
+  has not yet routed a repair. At this rate the retries alone take hours,
+  so the next step is to find what the router refuses in these wires.
 
 The placed picture (``iso_engine_placed.png``, top-route-11, flops in red)
 shows a dense column along the spine's left edge, from the bottom to the top
