@@ -36,22 +36,41 @@ ci:
 # Full sign-off: every level rebuilt to GDS from its committed inputs, the
 # sign-off command on each, then the checks of our own. Each step's log is
 # under build/steps/; the target fails if any step fails.
+#
+# A step starts once the steps named after its colon have ended, and fails
+# without running if one of them failed. Steps named after a bar are only
+# waited for: flat timing reads the sign-off runs' netlists and parasitics,
+# which stand even when a run fails.
+#
+# The top is placed and routed on the committed tile views, so the tile's
+# build and sign-off (8 threads each, one after the other) run beside the
+# top's mostly single-threaded stages up to global route. The top's detailed
+# routing and its sign-off wait for the tile's sign-off, and the top's
+# sign-off shares the machine only with the scan flush, TopMetal2 and strict
+# antenna checks (13 threads at most). Idle power and flat timing follow it.
+#
+# The tile's build rewrites views/iso_tile while the top runs. Each view is
+# renamed into place (iso_tile.mk), and the top's route and GDS steps hash
+# them again, so views that differ from the committed ones restart the top
+# from synthesis instead of mixing two sets.
 SIGNOFF_OUT = build/signoff
 
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh \
+	scripts/run_steps.sh --parallel \
 	  tile-build '$(MAKE) tile-gds tile-views' \
-	  top-build '$(MAKE) top-gds' \
-	  tile-signoff 'signoff run signoff/iso_tile.toml -j 8 --out $(SIGNOFF_OUT)/iso_tile' \
-	  top-signoff 'signoff run signoff/iso_engine.toml -j 8 --out $(SIGNOFF_OUT)/iso_engine' \
-	  tile-utilization '$(MAKE) tile-check-floorplan TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb' \
-	  flat-timing '$(MAKE) flat-timing TILE_SIGNOFF=$(SIGNOFF_OUT)/iso_tile TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine' \
-	  scan-flush '$(MAKE) scan-flush scan-flush-top' \
-	  idle-power '$(MAKE) idle-power' \
-	  topmetal2 '$(MAKE) topmetal2-spacing' \
-	  strict-antenna '$(MAKE) strict-antenna' \
-	  four-state '$(MAKE) four-state'
+	  top-grt '$(MAKE) top-grt' \
+	  four-state '$(MAKE) four-state' \
+	  tile-signoff:tile-build 'signoff run signoff/iso_tile.toml -j 8 --out $(SIGNOFF_OUT)/iso_tile' \
+	  'tile-utilization:tile-build|tile-signoff' '$(MAKE) tile-check-floorplan TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb' \
+	  'top-route:top-grt|tile-signoff' '$(MAKE) $(TOP_FINAL_ROUTE)' \
+	  top-gds:tile-build,top-route '$(MAKE) top-gds' \
+	  'top-signoff:top-gds|tile-signoff' 'signoff run signoff/iso_engine.toml -j 8 --out $(SIGNOFF_OUT)/iso_engine' \
+	  scan-flush:tile-build,top-gds '$(MAKE) scan-flush scan-flush-top' \
+	  topmetal2:top-gds '$(MAKE) topmetal2-spacing' \
+	  strict-antenna:tile-build,top-gds '$(MAKE) strict-antenna' \
+	  'idle-power:tile-build,top-gds|top-signoff' '$(MAKE) idle-power' \
+	  'flat-timing:tile-build,top-gds|tile-signoff,top-signoff' '$(MAKE) flat-timing TILE_SIGNOFF=$(SIGNOFF_OUT)/iso_tile TOP_SIGNOFF=$(SIGNOFF_OUT)/iso_engine'
 
 # Checks of our own
 # The scan flush needs the tile's final netlist (make tile-gds), so it stays out of CI.

@@ -115,6 +115,8 @@ TILE_VIEW_CORNERS = slow typ fast
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)/iso_tile.lef
 
+# The top's stages read the committed views while make signoff rebuilds the
+# tile, so each one is copied under a temporary name and then renamed.
 $(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds $(ROOT)/flow/common/views.tcl
 	python3 $(ROOT)/scripts/handoff_spef.py $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final_max.spef --corner max
 	python3 $(ROOT)/scripts/handoff_spef.py $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final_min.spef --corner min
@@ -129,7 +131,10 @@ $(TILE_VIEWS)/iso_tile.lef: $(TILE_RESULTS)/6_final.gds $(ROOT)/flow/common/view
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/iso_tile.gds
 	cp $(TILE_RESULTS)/iso_tile.lef $(TILE_VIEWS)/iso_tile.lef
 	mkdir -p $(TILE_MODEL_VIEWS)
-	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_*.lib $(TILE_MODEL_VIEWS)/
+	for file in $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_*.lib; do \
+	  cp $$file $(TILE_MODEL_VIEWS)/.$${file##*/}.tmp && \
+	    mv $(TILE_MODEL_VIEWS)/.$${file##*/}.tmp $(TILE_MODEL_VIEWS)/$${file##*/} || exit 1; \
+	done
 
 # Floorplan and scan targets
 TILE_CHECK_DB ?= $(TILE_RESULTS)/3_place.odb
