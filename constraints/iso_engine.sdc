@@ -88,8 +88,13 @@ if {$constraint_mode eq "flow"} {
 }
 
 # Resets
-set_input_delay {*}$clk_arrival 0.0 [get_ports rst_n]
-set_input_delay {*}$sc_clk_arrival 0.0 [get_ports sc_rst_n]
+# The reset pins are asynchronous, so their delays count from the pin.
+# Counted from the clock at the port registers (about 4 ns on the built
+# tree), the top's clock latency entered the launch while the bound below
+# ignores it at the capture (top-route-9: -0.26 ns at the tiles' reset pins
+# and -1.86 ns flat, in shift).
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
 
 # The reset pins are asserted asynchronously and released through reset_sync
 # in their own domain, so their paths keep only a bound on the delay and no
