@@ -1,10 +1,19 @@
-# Global route of the top with its repair, run in place of the flow's stage
+# Global route of the top, its electrical repair and its antenna diodes
 #
 # The flow's stage routes the repair's changes incrementally with no room for
 # overflow, and on the top it stopped there with GRT-0232 at a few gcells at
 # the bank channels' mouths (top-route-10). Here every global route may end
-# with a little overflow, which detailed routing clears, and the first one
+# with a little overflow, which detailed routing clears, and each full route
 # gets 100 rounds to remove it.
+#
+# The timing repair comes last, in global_route_repair.tcl. Routed again in
+# full around the antenna diodes after the repair, the merge's nets moved and
+# setup fell from -0.09 to -3.19 ns (top-route-11), and nothing repaired
+# that. Here the diodes go in after the electrical repair, and the next
+# session routes every net again around them before it repairs the timing.
+# That takes a session of its own: after an antenna repair in the same
+# session every repair stopped (EST-0104, inconsistent parasitics state),
+# even after a full route (top-route-12).
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,22 +32,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
-# Repair on the global route's parasitics
+# Electrical repair
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-
-# Antennas by diodes alone, and the jumpers left to detailed routing
-repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Antennas by diodes alone
+repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
 check_placement -verbose
-source $::env(TOP_FLOW)/global_route_final.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_diodes.odb
