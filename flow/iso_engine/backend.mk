@@ -35,7 +35,7 @@ export SETUP_SLACK_MARGIN = 0.1
 # every gate that they drive, since the tile's abstract carries no antenna
 # values.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
-# Up to two more timing repairs after an incremental route that lost setup
+# Up to two more timing repairs after an incremental route that loses setup
 export GRT_REPAIR_ROUNDS = 2
 
 # Timing ECO on the routed database (eco.tcl, in the flow variant eco)

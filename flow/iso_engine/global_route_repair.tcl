@@ -32,18 +32,20 @@ repair_design_helper
 route_changes $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
 estimate_parasitics -global_routing
 repair_timing_helper
+set repaired [sta::worst_slack -max]
 route_changes $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 report_stage "after the repair"
 
 # An incremental route can take a repaired net round a crowded stage
 # (top-route-11: two merge nets at 0.65 pF each). The timing repair runs
 # again on what the route left, up to GRT_REPAIR_ROUNDS more times, while
-# setup misses by more than the margin that the repair aims at.
+# the route loses more than 50 ps of what the repair reached.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-  if {[sta::worst_slack -max] >= -$::env(SETUP_SLACK_MARGIN)} {
+  if {[sta::worst_slack -max] >= min($repaired, 0.0) - 0.05} {
     break
   }
   repair_timing_helper
+  set repaired [sta::worst_slack -max]
   route_changes $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
   report_stage "after repair round $round"
 }
