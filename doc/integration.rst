@@ -335,10 +335,11 @@ free of glitches.
 
 In test mode (``test_mode`` high) the internal resets come straight from the pins to every flop,
 past the synchronisers. Both pins must then stay high during shift, and a change of ``rst_n`` must
-reach the flops before the next clock edge. That path misses its 7.14 ns bound (see
-`Known misses`_). Flat timing of top-route-9 puts it at up to 9.0 ns into the tiles' control flops,
-so in test mode ``rst_n`` should change at least 9.0 ns before the next edge, which the 50 ns shift
-period leaves room for.
+reach the flops before the next clock edge. The constraints bound that path at 7.14 ns from the pin.
+On top-route-9, whose constraints still counted the pin's delay from the clock at the port
+registers, it missed (see `Known misses`_), and flat timing put it at up to 9.0 ns into the tiles'
+control flops. In test mode ``rst_n`` should therefore change at least 9.0 ns before the next
+edge, which the 50 ns shift period leaves room for.
 
 Port timing
 ===========

@@ -271,3 +271,17 @@ that measures them.
      - 0 router violations before the antenna repair
      -
      - top_closure.rst
+   * - top-route-12
+     - iso_engine
+     - global route in two sessions, timing repaired after the last full route (top-route-11's
+       tree); detailed routing without its antenna repair: 1,991 violations after pass 3, still running at this
+       record; no sign-off run
+     - -5.14 (end of global route, sign-off's RC corners); -3.89 after the first repair's
+       incremental route
+     - -191
+     - -0.73 (global route)
+     - none after the last full route (36.0%); 106 gcells one track over after the last
+       incremental routes
+     - 1,991 router violations after pass 3
+     -
+     - top_closure.rst

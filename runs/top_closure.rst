@@ -369,3 +369,142 @@ unit buffers of the left column's channels, 456 cells of the framer (229
 row-register flops, which no region holds) and 167 fanout buffers: the
 merge's left regions, the framer's rows and every net into the left
 channels meet there.
+
+Timing repair after the last full route (top-route-12)
+------------------------------------------------------
+
+top-route-12 takes top-route-11's built tree (``4_cts.odb``) and changes
+only the global route. On top-route-11 the timing repair came before the
+antenna diodes, and the full route around the diodes then moved the merge's
+nets with nothing after it to repair them (-0.09 to -3.19 ns). The stage
+now runs in two sessions. The first routes, repairs slew and capacitance and
+places the diodes (``global_route.tcl``). The second routes every net again
+around them and then repairs slew, capacitance and timing
+(``global_route_repair.tcl``).
+
+Four tries shaped it, each on the same tree:
+
+- With the antenna repair and a later repair in one session, every later
+  repair stopped with ``[ERROR EST-0104] inconsistent parasitics state``:
+  the electrical repair right after the diodes, the electrical repair after
+  a full route around them, and the timing repair after that full route.
+  top-route-11 had run a timing repair after its antenna repair in one
+  session without this error. Its antenna repair ran without
+  ``-allow_congestion``.
+- Without ``-allow_congestion`` the antenna repair's first incremental route
+  had not ended after 50 minutes (it takes about two minutes with it), and
+  the run was stopped. The two sessions keep ``-allow_congestion``.
+- ``-ratio_margin 20`` on the antenna repair found the same 818 violations
+  and placed the same 1,431 diodes in its first round as the repair without
+  it, so it was not kept.
+- The CUGR router (``global_route -use_cugr``) on both full routes left
+  46,446 of overflow on the first (17,748 nets) and 137,804 on the second,
+  and the stage then stopped on ``[ERROR GRT-0076] Net delaynet_85_clk does
+  not have route guides``. Not kept.
+
+The run itself, at the slow corner on sign-off's RC corners (the repair's
+own figure is its last line, before the incremental route of its changes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-route-12, global route
+     - Setup
+     - Hold
+   * - first route (7.15 m of wire, the same as top-route-11's)
+     - -7.55 ns (TNS -397 ns)
+     - -0.51 ns
+   * - electrical repair (189 buffers, 54 resized cells), then 818 antenna
+       violations and 1,658 diodes in five rounds
+     -
+     -
+   * - second session: every net routed again around the diodes (7.22 m)
+     - -9.64 ns (TNS -161 ns)
+     - -0.47 ns
+   * - electrical and timing repair: -1.09 ns in its own view (117 buffers),
+       then the incremental route
+     - -3.89 ns (TNS -51 ns)
+     - -0.09 ns
+   * - second repair: -1.20 ns, then the incremental route
+     - -4.48 ns (TNS -187 ns)
+     - -0.08 ns
+   * - third repair: -1.17 ns, then the incremental route
+     - -5.55 ns (TNS -50 ns)
+     - -0.08 ns
+   * - 286 antenna violations of the repaired nets, 689 diodes with their
+       incremental routes
+     - -5.14 ns (TNS -191 ns)
+     - -0.73 ns
+
+Each incremental route undid its repair, and the repair itself no longer
+reached the merge's paths on the route around the diodes: its last
+endpoints (``u_merge/behind_01_45``) stayed at -1.1 to -1.2 ns, where
+top-route-11's first repair, before the diodes, had reached -0.09 ns. The
+worst path (``u_merge/pair_45[37]`` to ``u_merge/behind_01_45[49]``) runs
+through ``u_merge/_01270_``, a net of three pins within 160 um at x 865 to
+955 um and y 1,068 to 1,139 um, the mouth of tile 1's channel at the
+spine's left edge. Its guides measure 5.14 mm and reach from x = 7 um to
+1,282 um and up to y = 1,843 um, out over the left column and back, and it
+carries 0.64 pF. The 25 worst nets carry 3.7 to 6.1 mm more guide than the
+half-perimeter of their pins, as on top-route-11, among them merge nets,
+framer row bits (``row[221]``: 6.0 mm for 0.98 mm) and the threshold bus.
+
+The full route around the diodes ended without overflow (36.0% of the
+derated tracks), but the last antenna repair's incremental routes left 106
+gcells one horizontal track over capacity, most at x 0.8 to 0.9 mm and
+y 1.0 to 1.2 mm (tile 1's channel mouth) and at x 0.7 to 0.8 mm and y 1.5
+to 1.7 mm. Their nets are the tiles' outputs (``best_et``), framer row bits,
+the unit buffers' channel nets and merge nets.
+
+So the cause stands where top-route-11 left it. The first full route fills
+the channel mouths at the spine's edges, and every net that a later step
+adds or moves there, a repair buffer or a diode, is routed round the left
+column. Ordering the steps does not change that. The next step is to keep
+capacity free at the mouths: no merge cell in the channels (``_01270_``'s
+cells stand 30 um inside tile 1's channel), and the unit buffers and the
+framer's row registers, which crowd the same strip, spread along it.
+
+One placement try ran beside it, from synthesis on the same flow: the upper
+pair merges right on top of the ranking stage and the framer's control
+region between them, instead of the control band between the ranking stage
+and the pair merges. Global placement then left the top 0.3 mm of the spine
+empty. Around the diodes it gave -4.70 ns (TNS -170 ns) and hold -0.99 ns
+against top-route-12's -9.64 ns, but its first repair stopped at -1.59 ns
+(on a framer clock gate's enable) against -1.09 ns, and the channel mouths
+are the same. It was not kept.
+
+Detailed routing of top-route-12 started from this global route, with the
+antenna repair after it switched off, to measure its convergence within the
+session. Its figures are in the run table.
+
+The ECO's refused wires
+-----------------------
+
+All 502 nets that the ECO's four routing attempts refused on top-route-9's
+database (DRT-1010) touch a macro or a port: 297 SRAM nets, 200 tile nets
+and 5 port nets, and none of the 31,453 other nets. The refused wires are
+the router's own. ``net1121``, for one, has a path from an extended point at
+(35.28, 238.14) up to (35.28, 238.56) and then a Metal2 jog to 35.04 um and
+back, which the router reads again as the segment from (35.28, 238.14) to
+(35.04, 238.56) that it names. A try that removed the wires of every such
+net (4,661) before routing, with the repair's 6,623 changed nets, ended the
+first pass at 729,169 violations (318,629 Metal3 shorts) and 8.06 m of
+wire after 38 minutes, and was stopped. The ECO keeps its retries. With one
+net cleared on the same database, the router refused nothing, so an ECO of
+a few dozen nets should meet few refusals; the ECO still has to show that
+on a routed top whose global route holds its repair.
+
+Reset pins
+----------
+
+The constraints counted each reset pin's delay from the mean clock arrival
+at the port registers, about 4 ns on the built tree. The reset's 7.14 ns
+bound (``set_max_delay -ignore_clock_latency``) ignores latency at the
+capture, so the tree's latency entered the launch alone. That left about
+1.5 ns from ``rst_n`` to the tiles' reset pins, and in flat timing, where
+the tiles' reset trees count in full without the tiles' clock latency,
+nothing (top-route-9: -0.26 ns at the tiles' pins and -1.86 ns flat, in
+shift). The reset pins are asynchronous, so their delays now count from the
+pin (``constraints/iso_engine.sdc``). ``signoff run --early`` accepts them
+with the note ``timed by set_max_delay alone, with no port budget: rst_n,
+sc_rst_n``. No routed layout has been timed with it yet.

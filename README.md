@@ -11,11 +11,10 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
 SIGNOFF PASS (tile-route-5, on the flow that now times at sign-off's RC corners). The top is open:
-its last sign-off run is on top-route-9. top-route-11, which pads the placement and moves every
-clock gate to its loads, routed without violations before its antenna repair, but its global
-route loses the repair's timing and the routing around the antenna diodes had not ended at
-landing (`runs/top_closure.rst`). Every open item is in `signoff/pending`. The release run of the
-hand-off set has not been made. See Status.
+its last sign-off run is on top-route-9. top-route-12 repairs timing after the last full global
+route, but every incremental route after a repair still takes nets in the crowded channel mouths
+round the left column, and its global route ends at -5.14 ns (`runs/top_closure.rst`). Every open
+item is in `signoff/pending`. The release run of the hand-off set has not been made. See Status.
 
 ## RTL freeze
 
@@ -49,7 +48,8 @@ sign-off run). The outline figures for the floorplan are:
 | Top detailed routing | no violations | no violations after eleven passes, then 269 nets over the antenna ratio; the routing around their 640 diodes stood at 41 violations at landing | top-route-11 |
 | Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
-| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns; global route, after the last route -3.19 ns (TNS -110 ns), hold -0.65 ns | top-route-11 |
+| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns | top-route-11 |
+| Top timing at global route, sign-off's RC corners | | around the antenna diodes -9.64 ns; after the repair and its incremental route -3.89 ns, hold -0.09 ns; at the end of the stage -5.14 ns (TNS -191 ns), hold -0.73 ns | top-route-12 |
 | Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
 | Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
@@ -126,20 +126,19 @@ against the layout build on the finished layouts.
 
 Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
 - the top's timing after routing. top-route-11 pads every cell, so that the ranking stage of the
-  merge no longer stalls the detailed router (0 violations after eleven passes, where
-  top-route-10 still had 755 after eight), and puts every clock gate at the centre of its loads
-  with a buffer after it (the SRAMs then stand 0.8 ns ahead of their banks' flops). Its global
-  route still loses the repair's work: every full route moves the merge's nets (-3.19 ns after
-  the last one), and an incremental route after a repair took two merge nets round the crowded
-  stage (-9.02 ns). The routing around the antenna repair's 640 diodes had not converged at
-  landing, so top-route-11 has no sign-off run;
-- the timing ECO now routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it
-  has not yet finished on a routed top;
-- the reset in shift: the port's budget leaves the top about 1.5 ns to reach the tiles' reset
-  pins from `rst_n`, since the port delay counts from the top's flops, clocked at about 3.9 ns;
+  merge no longer stalls the detailed router, and puts every clock gate at the centre of its loads
+  with a buffer after it. top-route-12 repairs timing after the last full global route, in a
+  session of its own. Each repair still ends at about -1.1 ns on the merge, and each incremental
+  route after it takes new nets at the channel mouths on the spine's edges round the left column
+  (a 160 um merge net with 5.1 mm of guides), so the stage ends at -5.14 ns;
+- the timing ECO routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it has not
+  yet finished on a routed top;
+- the reset pins' delays now count from the pins, which leaves the reset bypass its full 7.14 ns
+  bound; no routed layout has been timed with that yet;
 - the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
   the new tree;
-- the release run (`make signoff` from a clean checkout) and release 1.0.
+- the release run (`make signoff` from a clean checkout, which now runs its independent steps side
+  by side) and release 1.0.
 
 Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off bench, since it
 shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
