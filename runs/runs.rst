@@ -274,14 +274,14 @@ that measures them.
    * - top-route-12
      - iso_engine
      - global route in two sessions, timing repaired after the last full route (top-route-11's
-       tree); detailed routing without its antenna repair: 1,991 violations after pass 3, still running at this
-       record; no sign-off run
+       tree); detailed routing without its antenna repair: 639 violations after pass 5 (top-route-11: 200),
+       still running at this record; no sign-off run
      - -5.14 (end of global route, sign-off's RC corners); -3.89 after the first repair's
        incremental route
      - -191
      - -0.73 (global route)
      - none after the last full route (36.0%); 106 gcells one track over after the last
        incremental routes
-     - 1,991 router violations after pass 3
+     - 639 router violations after pass 5
      -
      - top_closure.rst

@@ -475,7 +475,32 @@ are the same. It was not kept.
 
 Detailed routing of top-route-12 started from this global route, with the
 antenna repair after it switched off, to measure its convergence within the
-session. Its figures are in the run table.
+session. It converged more slowly than top-route-11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - top-route-11
+     - top-route-12
+   * - 0
+     - 40,758
+     - 41,717
+   * - 2
+     - 15,784
+     - 15,357
+   * - 3
+     - 1,878
+     - 1,991
+   * - 4
+     - 516
+     - 842
+   * - 5
+     - 200
+     - 639
+
+It was still running when this record was written, so top-route-12 has no
+routed database, sign-off run or flat timing.
 
 The ECO's refused wires
 -----------------------
