@@ -7,12 +7,17 @@
 # vias a tenth of that, so the flow's repairs aimed at a faster design than the
 # one sign-off times. The same scaling is applied here, corner by corner.
 
+# The kit's correlated figures stop at Metal5. TopMetal1 and TopMetal2, which
+# only the top routes on, take the technology LEF's sheet resistance and its
+# area and edge capacitance at their minimum widths (1.64 and 2.0 um).
 set layer_rc {
   Metal1 8.54576E-03 1e-10
   Metal2 2.53519E-03 1.69121E-04
   Metal3 1.54329E-03 1.82832E-04
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
+  TopMetal1 1.28049E-05 1.10880E-04
+  TopMetal2 7.25000E-06 8.96000E-05
 }
 set via_rc {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
 

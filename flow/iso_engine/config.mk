@@ -74,8 +74,14 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing
+# Signals route on TopMetal1 and TopMetal2 too. On Metal2 to Metal5 alone the
+# tiles (which obstruct Metal1 to Metal5) left the tiles' outputs and the
+# merge only the channels, whose mouths at the spine filled up in the first
+# global route: setup -7.55 ns there, with 160 um merge nets given 5 mm of
+# detour (top-route-12). With both top metals, over the tiles and the SRAMs
+# too, the same tree routed at -0.91 ns (top-route-13).
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MAX_ROUTING_LAYER = TopMetal2
 
 include $(TOP_FLOW)/backend.mk
 endif
