@@ -28,33 +28,53 @@ proc route_changes {report} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report
 }
+
+# Every net routed again together. An incremental route fits only the nets
+# that a step changed round the routes that stand, and at a crowded gcell it
+# may give one a loop of millimetres: on top-route-13 a merge net of three
+# pins within 108 um, at the mouth of tile 1's channel, got 3.97 mm of
+# guides (0.62 pF, 9 ns of slew), and setup fell from the repair's -0.22 ns
+# to -7.65 ns. A full route shares the room out among all nets again.
+proc route_all {report what} {
+  global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $report
+  report_stage $what
+}
+
 repair_design_helper
 route_changes $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
 estimate_parasitics -global_routing
 repair_timing_helper
 set repaired [sta::worst_slack -max]
 route_changes $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-report_stage "after the repair"
+route_all $::env(REPORTS_DIR)/congestion_repaired.rpt "after the repair, routed in full"
 
-# An incremental route can take a repaired net round a crowded stage
-# (top-route-11: two merge nets at 0.65 pF each). The timing repair runs
-# again on what the route left, up to GRT_REPAIR_ROUNDS more times, while
-# the route loses more than 50 ps of what the repair reached.
+# The timing repair runs again on what the full route left, up to
+# GRT_REPAIR_ROUNDS more times, while the route loses more than 50 ps of
+# what the repair reached.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   if {[sta::worst_slack -max] >= min($repaired, 0.0) - 0.05} {
     break
   }
-  repair_timing_helper
+  # A repair after a full route in the same session is new here: should it
+  # stop with an error, the stage goes on with what the last route gave.
+  if {[catch {repair_timing_helper} error]} {
+    puts "repair round $round stopped: $error"
+    route_all $::env(REPORTS_DIR)/congestion_repaired_$round.rpt "after the stopped repair round $round, routed in full"
+    break
+  }
   set repaired [sta::worst_slack -max]
   route_changes $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
-  report_stage "after repair round $round"
+  route_all $::env(REPORTS_DIR)/congestion_repaired_$round.rpt "after repair round $round, routed in full"
 }
 
-# Antennas of the nets that the repair made or moved
+# Antennas of the nets that the repair made or moved, and every net routed
+# again round their diodes. No repair may follow the diodes in this session
+# (EST-0104), so hold and setup stand as this last route leaves them.
 if {[check_antennas] > 0} {
   repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
   check_placement -verbose
-  report_stage "after the last antenna diodes"
+  route_all $::env(REPORTS_DIR)/congestion_final.rpt "after the last antenna diodes, routed in full"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 report_check_types -max_slew -max_capacitance -violators
