@@ -285,3 +285,16 @@ that measures them.
      - 639 router violations after pass 5
      -
      - top_closure.rst
+   * - top-route-13
+     - iso_engine
+     - global route on top-route-12's tree with TopMetal1 and TopMetal2 open to signals; a full
+       route of its repaired database as a test; no detailed routing
+     - -0.91 (first full route); -9.34 at the end of the stage (incremental routes); -0.28
+       after full routes of the repaired database and its last diodes
+     - -2.7 (full routes)
+     - -0.24 (full routes)
+     - none after the full routes; four gcells one track over after the route around the
+       diodes
+     -
+     -
+     - top_closure.rst

@@ -533,3 +533,66 @@ shift). The reset pins are asynchronous, so their delays now count from the
 pin (``constraints/iso_engine.sdc``). ``signoff run --early`` accepts them
 with the note ``timed by set_max_delay alone, with no port budget: rst_n,
 sc_rst_n``. No routed layout has been timed with it yet.
+
+Routing on the top metals (top-route-13)
+----------------------------------------
+
+The top routed its signals on Metal2 to Metal5 alone, as the platform sets
+by default. The tiles obstruct Metal1 to Metal5 over their whole outline and
+the SRAMs all but Metal5, so every tile output, every framer row bit and
+every merge net that crossed a column had only the channels and the spine,
+and the channel mouths at the spine's edges filled in the first full route.
+TopMetal1 (vertical, 2.28 um pitch) and TopMetal2 (horizontal, 4.0 um
+pitch) carried only the power grid's straps, 2.2 um wide every 75.6 um.
+The top now routes on both (``MAX_ROUTING_LAYER = TopMetal2``, a layer
+adjustment of 0.10 on each), and the flow's estimates take their sheet
+resistance and capacitance from the technology LEF
+(``flow/common/set_rc.tcl``).
+
+top-route-13 ran the global route of ``flow/iso_engine`` on top-route-12's
+built tree with only that change, at four threads. The first full route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner, sign-off's RC corners)
+     - top-route-12
+     - top-route-13
+   * - setup WNS
+     - -7.55 ns
+     - -0.91 ns
+   * - setup TNS
+     - -396.8 ns
+     - -38.9 ns
+   * - hold WNS
+     - -0.51 ns
+     - -0.06 ns
+   * - wire length
+     - 7.15 m
+     - 6.70 m
+   * - overflow
+     - none
+     - none (TopMetal1 10.8%, TopMetal2 3.4% of their tracks in use)
+
+The repair then met its own view (+0.018 ns against its margin of 0.1 ns)
+on the route around the 1,964 antenna diodes (-1.04 ns), but the
+incremental routes after it undid that again on a few nets: -7.65 ns after
+the repair, -6.66 ns after a second round and -9.34 ns (TNS -36.3 ns,
+slews up to 9.2 ns) after the last antenna diodes. The worst path's net
+``u_merge/_06449_`` has three pins within 108 um, its driver
+``u_merge/_14839_`` at (861.8, 1,086.7) um, 34 um inside tile 1's read
+channel, and got 3.97 mm of guides: west along the channel to the die's
+left edge, up the core margin to y = 1,800 um and back east over tile 0's
+channel, 0.62 pF. An incremental route fits only the nets that a step
+changed round the routes that stand, and at a gcell one track over it
+prefers such a loop to any overflow. The four gcells over capacity after
+the route around the diodes are all at the spine's edges beside the
+channels.
+
+A full route of the same repaired database, with every net routed again
+together, gave -0.33 ns (TNS -3.0 ns, hold -0.34 ns), and after 497 more
+diodes and another full route, -0.28 ns (TNS -2.7 ns, hold -0.24 ns), with
+151 antenna violations left on the guides for detailed routing's repair.
+``global_route_repair.tcl`` now routes every net in full after the timing
+repair, after each further round and after the last diodes, and keeps the
+incremental routes only to give the repairs' new nets their parasitics.
