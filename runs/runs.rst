@@ -298,3 +298,14 @@ that measures them.
      -
      -
      - top_closure.rst
+   * - top-route-14
+     - iso_engine
+     - global route from top-route-13's diodes, full routes with the router's critical-net
+       and resistance-aware options; no detailed routing
+     - -0.35 (around the diodes); -0.81 after the repair; -2.44 at the end of the stage
+     - -37.4
+     - -0.01
+     - none after the full routes
+     -
+     -
+     - top_closure.rst

@@ -596,3 +596,96 @@ diodes and another full route, -0.28 ns (TNS -2.7 ns, hold -0.24 ns), with
 ``global_route_repair.tcl`` now routes every net in full after the timing
 repair, after each further round and after the last diodes, and keeps the
 incremental routes only to give the repairs' new nets their parasitics.
+
+Full routes after the repairs (top-route-13, release-1)
+-------------------------------------------------------
+
+With the full routes in place, top-route-13's global route was run again
+from its diodes, and release-1 ran the same stage on its own tree. Each
+figure below is the full route that follows the step named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - top-route-13
+     - release-1
+   * - route around the diodes
+     - -1.04 ns (TNS -61.5 ns), hold -0.61 ns
+     - -0.96 ns (TNS -68.6 ns), hold -0.13 ns
+   * - timing repair
+     - -0.64 ns (TNS -5.3 ns), hold -0.83 ns
+     - -0.90 ns (TNS -8.7 ns), hold -0.60 ns
+   * - repair round 1
+     - -0.69 ns (TNS -2.9 ns), hold -0.40 ns
+     - -0.62 ns (TNS -1.8 ns), hold -0.17 ns
+   * - repair round 2
+     - -6.01 ns, hold -0.19 ns
+     - -0.94 ns (TNS -2.7 ns), hold -0.16 ns
+   * - last antenna diodes
+     - -1.19 ns (TNS -5.2 ns), hold -0.56 ns
+     - -2.43 ns (TNS -39.9 ns), hold -0.23 ns
+
+Each repair met its own view (top-route-13: +0.018 and +0.071 ns), and
+each full route after it took 0.6 to 1 ns back, and now and then far more
+(-6.01 ns, -2.43 ns) when a few nets near the channel mouths were looped
+again. The full routes spread that loss over fewer and smaller misses than
+the incremental routes did, but the cause stays: a handful of gcells at the
+spine's edges are full, and whichever nets the router takes last through
+them are sent round.
+
+Two options of the global router were tried on top-route-13's last
+database, one full route each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Full route
+     - Setup
+     - TNS
+     - Hold
+     - Slew and capacitance lines
+   * - as the stage runs it
+     - -1.19 ns
+     - -5.18 ns
+     - -0.56 ns
+     - 189
+   * - ``-critical_nets_percentage 10``
+     - -1.19 ns
+     - -5.18 ns
+     - -0.56 ns
+     - 189
+   * - ``-critical_nets_percentage 30``
+     - -0.45 ns
+     - -2.18 ns
+     - -0.40 ns
+     - 117
+   * - ``-resistance_aware``
+     - -0.55 ns
+     - -1.33 ns
+     - -0.03 ns
+     - 148
+   * - both, with 30%
+     - -0.55 ns
+     - -1.31 ns
+     - -0.02 ns
+     - 99
+
+With both, the stage was run again from top-route-13's diodes (top-route-14).
+The route around the diodes gave -0.35 ns (TNS -6.2 ns) and hold -0.03 ns
+against -1.04 ns, -61.5 ns and -0.61 ns without them, and the full route
+after the repair -0.81 ns (TNS -20.9 ns) with hold met. The full routes of
+``global_route_repair.tcl`` now use both options.
+
+The last antenna repair stays the costly step. On top-route-14 it found 361
+violations and needed 1,328 diodes in five rounds without clearing them
+(46 left), and the full route around them fell to -2.44 ns (TNS -37.4 ns),
+as release-1's did (-0.94 to -2.43 ns). The diodes stand beside the sinks of
+long nets, most of them at the same channel mouths, and legalising them
+moves the cells there again.
+
+On top-route-13's last database the worst setup paths are no longer in the
+merge (-0.11 ns at worst) but in the memory test: the BIST sequencer's
+pattern bits reach bank 5's compare logic at the die's far corner over a
+shared fanout net of 0.82 pF (``bist_pattern[1]`` to
+``u_bank_5/bist_fail[1]``, -1.19 ns, 3.2 ns in one buffer stage).
