@@ -90,8 +90,9 @@ budgets below. Place the chip's drivers and receivers next to the pins.
 Keep-outs
 =========
 
-The block routes its signals on Metal2 to Metal5, and its supply grid covers the whole area on
-TopMetal1 and TopMetal2. Nothing of the chip may route over the block, on any layer. The LEF
+The layout of top-route-9 routes its signals on Metal2 to Metal5. From top-route-13 on, the block
+also routes signals on TopMetal1 and TopMetal2, between the straps of its supply grid, which covers
+the whole area on both layers. Nothing of the chip may route over the block, on any layer. The LEF
 obstructs Metal1 to TopMetal2 from y = 0 to 2,329.08 um only, which leaves a strip 6.96 um high
 along the north edge open. That strip holds no shapes in top-route-9's GDS, but the chip should put
 a routing blockage over the whole outline, so that no chip wire runs inside it next to the block's

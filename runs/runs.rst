@@ -309,3 +309,15 @@ that measures them.
      -
      -
      - top_closure.rst
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout of f7905fa: the tile signed off again (SIGNOFF
+       PASS); the top routed to no violations, then stopped at landing in its antenna repair
+       round; no top sign-off run
+     - -2.43 (end of global route)
+     - -39.9
+     - -0.23 (global route)
+     - none
+     - 0 router violations before the antenna repair
+     -
+     - top_closure.rst

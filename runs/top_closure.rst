@@ -689,3 +689,43 @@ merge (-0.11 ns at worst) but in the memory test: the BIST sequencer's
 pattern bits reach bank 5's compare logic at the die's far corner over a
 shared fanout net of 0.82 pF (``bist_pattern[1]`` to
 ``u_bank_5/bist_fail[1]``, -1.19 ns, 3.2 ns in one buffer stage).
+
+Release run, stopped (release-1)
+--------------------------------
+
+``make signoff`` ran from a clean clone of commit f7905fa with an empty
+build folder, at the committed eight threads, from 02:09 UTC. The first
+attempt, at the commit before the full routes, was stopped after 1 hour 16
+minutes once top-route-13 had shown the incremental routes' loops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Duration
+     - Result
+   * - tile-build (synthesis to GDS and views)
+     - 18 min
+     - pass
+   * - tile-signoff
+     - 12 min
+     - SIGNOFF PASS (29 checks), setup +0.182 ns, hold +0.031 ns
+   * - top-grt (synthesis to global route)
+     - 96 min, 83 of them in the second global route session
+     - built tree -0.22 ns; end of global route -2.43 ns (TNS -39.9 ns), hold -0.23 ns
+   * - top-route, detailed routing
+     - 78 min to no violations
+     - 38,167 violations after the first pass, then 18,770, 16,576, 2,768, 1,337, 640, 447,
+       321, 114, 69, 19, 17, 16, 16 and 0 after the fifteenth
+   * - top-route, antenna repair
+     - stopped
+     - 252 nets over the antenna ratio, 488 diodes; the routing around them went from 12,966
+       violations to 150 after nine passes, and was still routing when the run was
+       stopped
+
+The remaining steps (fill, GDS, the top's sign-off and the checks of our
+own) did not start. The run shows the time that a release takes. The
+tile's steps overlap the top's, but the top's global route and detailed
+routing took 2 hours 44 minutes to no router violations, each antenna round
+adds about an hour, and the flow allows up to five rounds. The release run
+has to start at the beginning of a working session.

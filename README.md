@@ -10,11 +10,14 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 ![Routed top level, run top-route-9](runs/iso_engine_routed.png)
 
 The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
-SIGNOFF PASS (tile-route-5, on the flow that now times at sign-off's RC corners). The top is open:
-its last sign-off run is on top-route-9. top-route-12 repairs timing after the last full global
-route, but every incremental route after a repair still takes nets in the crowded channel mouths
-round the left column, and its global route ends at -5.14 ns (`runs/top_closure.rst`). Every open
-item is in `signoff/pending`. The release run of the hand-off set has not been made. See Status.
+SIGNOFF PASS (tile-route-5, and again in release-1's run). The top is open: its last sign-off run
+is on top-route-9. The top now routes its signals on TopMetal1 and TopMetal2 as well, which takes
+the first global route from -7.55 to -0.91 ns (top-route-13), and every net is routed again in full
+after each repair. Global route still ends 0.6 to 2.4 ns short, because a few gcells at the
+spine's edges beside the channels stay full and the nets routed last through them are looped
+(`runs/top_closure.rst`). The release run (release-1) was started from a clean checkout and was
+stopped at landing in detailed routing's antenna repair, so release 1.0 is not made yet. Every
+open item is in `signoff/pending`. See Status.
 
 ## RTL freeze
 
@@ -49,7 +52,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
 | Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns | top-route-11 |
-| Top timing at global route, sign-off's RC corners | | around the antenna diodes -9.64 ns; after the repair and its incremental route -3.89 ns, hold -0.09 ns; at the end of the stage -5.14 ns (TNS -191 ns), hold -0.73 ns | top-route-12 |
+| Top timing at global route, sign-off's RC corners | | first full route -0.91 ns (top-route-12 without the top metals: -7.55 ns); at the end of the stage -2.43 ns (TNS -39.9 ns), hold -0.23 ns | top-route-13, release-1 |
 | Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
 | Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
@@ -125,20 +128,19 @@ their own corner's SPEF. The hand-off set (`make handoff`, `doc/handoff.rst`) an
 against the layout build on the finished layouts.
 
 Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
-- the top's timing after routing. top-route-11 pads every cell, so that the ranking stage of the
-  merge no longer stalls the detailed router, and puts every clock gate at the centre of its loads
-  with a buffer after it. top-route-12 repairs timing after the last full global route, in a
-  session of its own. Each repair still ends at about -1.1 ns on the merge, and each incremental
-  route after it takes new nets at the channel mouths on the spine's edges round the left column
-  (a 160 um merge net with 5.1 mm of guides), so the stage ends at -5.14 ns;
+- the top's timing after routing. Each repair at global route meets its own view, and each full
+  route after it takes 0.6 to 1 ns back, more after the last antenna diodes (release-1: -0.94 to
+  -2.43 ns). The remaining cause is a handful of full gcells at the spine's edges beside the
+  channels. The worst paths at global route are now the memory test's pattern bits to the far
+  banks (-1.19 ns on top-route-13) as well as merge paths;
 - the timing ECO routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it has not
   yet finished on a routed top;
-- the reset pins' delays now count from the pins, which leaves the reset bypass its full 7.14 ns
-  bound; no routed layout has been timed with that yet;
-- the clock insertion delay, planned at about 4.0 ns, is not yet measured on a routed layout of
-  the new tree;
-- the release run (`make signoff` from a clean checkout, which now runs its independent steps side
-  by side) and release 1.0.
+- the reset pins' delays count from the pins, and the clock insertion delay of the new tree, are
+  not yet measured on a routed layout at sign-off;
+- the release run and release 1.0. `make signoff` from a clean checkout (release-1, commit
+  f7905fa) built and signed off the tile in 30 minutes and took the top through global routing in
+  1 hour 36 minutes and detailed routing to no violations in about an hour, but its antenna repair
+  round was still routing when the run had to stop.
 
 Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off bench, since it
 shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
