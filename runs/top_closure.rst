@@ -729,3 +729,11 @@ tile's steps overlap the top's, but the top's global route and detailed
 routing took 2 hours 44 minutes to no router violations, each antenna round
 adds about an hour, and the flow allows up to five rounds. The release run
 has to start at the beginning of a working session.
+
+The 18 gcells over capacity after release-1's last full route lie inside the
+spine, at x 943 to 1,425 um and y 828 to 1,051 um, level with the SRAM rows
+of banks 1 and 4, and 17 of them are short of vertical tracks (17 to 25 a
+gcell). Their nets are merge nets (about half), the unit buffers' nets and
+the framer's row bits, which cross the merge there on their way to the
+banks. The vertical capacity there, not the channel mouths alone, is what
+the next floorplan step has to free.
