@@ -720,8 +720,9 @@ minutes once top-route-13 had shown the incremental routes' loops.
    * - top-route, antenna repair
      - stopped
      - 252 nets over the antenna ratio, 488 diodes; the routing around them went from 12,966
-       violations to 150 after nine passes, and was still routing when the run was
-       stopped
+       violations to 2,548, 2,108, 647, 456, 348, 230, 212, 150, 115 and 78 after
+       the eleventh pass; the twelfth stood at 75 for over ten minutes when the
+       run was stopped
 
 The remaining steps (fill, GDS, the top's sign-off and the checks of our
 own) did not start. The run shows the time that a release takes. The
