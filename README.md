@@ -48,7 +48,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,742 synthesised (merge 11,458) | top-route-1 |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations after eleven passes, then 269 nets over the antenna ratio; the routing around their 640 diodes stood at 41 violations at landing | top-route-11 |
+| Top detailed routing | no violations | no violations after fifteen passes (78 minutes), then 252 nets over the antenna ratio; the routing around their 488 diodes stood at 78 violations after eleven passes when the run was stopped | release-1 |
 | Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
 | Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns | top-route-11 |
