@@ -37,6 +37,10 @@ export SETUP_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
 # Up to two more timing repairs after an incremental route that loses setup
 export GRT_REPAIR_ROUNDS = 2
+# The diodes go on every net within 30% of the antenna ratio: with none, 252
+# nets were over it after detailed routing (release-1), and each round of the
+# detailed router's own repair took about an hour at this size.
+export GRT_ANTENNA_MARGIN = 30
 
 # Timing ECO on the routed database (eco.tcl, in the flow variant eco)
 # Setup gets a small margin for the difference between the flow's extraction

@@ -41,7 +41,9 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Antennas by diodes alone
-repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
+# Antennas by diodes alone, with a margin on the ratio (GRT_ANTENNA_MARGIN,
+# backend.mk) for the wires that detailed routing makes longer than the guides
+repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) \
+  -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_diodes.odb

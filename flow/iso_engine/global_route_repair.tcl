@@ -74,11 +74,12 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   route_all $::env(REPORTS_DIR)/congestion_repaired_$round.rpt "after repair round $round, routed in full"
 }
 
-# Antennas of the nets that the repair made or moved, and every net routed
-# again round their diodes. No repair may follow the diodes in this session
+# Antennas of the nets that the repair made or moved, within the same ratio
+# margin as the first diodes (global_route.tcl), and every net routed again
+# round any new diodes. No repair may follow the diodes in this session
 # (EST-0104), so hold and setup stand as this last route leaves them.
-if {[check_antennas] > 0} {
-  repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
+if {[repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) \
+       -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion]} {
   check_placement -verbose
   route_all $::env(REPORTS_DIR)/congestion_final.rpt "after the last antenna diodes, routed in full"
 }
