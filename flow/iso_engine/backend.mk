@@ -42,6 +42,14 @@ export GRT_REPAIR_ROUNDS = 2
 # detailed router's own repair took about an hour at this size.
 export GRT_ANTENNA_MARGIN = 30
 
+# Detailed routing
+# The router's own antenna rounds are left out. Each round drops diodes under
+# the finished wires and routes round them again: on the top a round took
+# over an hour and stood at 75 violations after twelve passes (release-1),
+# and release-1.0 came out of global route with 212 nets over the ratio.
+# The nets over the ratio stay open in sign-off's antenna check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Timing ECO on the routed database (eco.tcl, in the flow variant eco)
 # Setup gets a small margin for the difference between the flow's extraction
 # and sign-off's; hold gets the margin that the tile needed at sign-off.
