@@ -1,0 +1,22 @@
+# Last global route of the top, in a session of its own after the last diodes
+
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 5_1_grt_antennas.odb 4_cts.sdc
+
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/groute_layers.tcl
+pin_access
+source $::env(TOP_FLOW)/groute_full.tcl
+set_propagated_clock [all_clocks]
+
+# Routed again in the session that inserted them, release-1.0's last diodes
+# left setup at -1.66 ns. The same database routed in a new session gave
+# -0.13 ns, and a second full route in that session -0.16 ns. This stage's
+# first run ended at -0.31 ns (top-route-16).
+route_all $::env(REPORTS_DIR)/congestion_final.rpt "after the last antenna diodes, routed in full"
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
