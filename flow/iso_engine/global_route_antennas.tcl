@@ -4,14 +4,7 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 5_1_grt_repaired.odb 4_cts.sdc
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
-source $::env(FASTROUTE_TCL)
-source $::env(TOP_FLOW)/groute_layers.tcl
-pin_access
 source $::env(TOP_FLOW)/groute_full.tcl
-set_propagated_clock [all_clocks]
 route_all $::env(REPORTS_DIR)/congestion_repaired_final.rpt "after the repair"
 
 # Only the nets over the ratio get diodes here. With the first diodes'

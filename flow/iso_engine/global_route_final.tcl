@@ -4,12 +4,7 @@ utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 5_1_grt_antennas.odb 4_cts.sdc
-
-source $::env(FASTROUTE_TCL)
-source $::env(TOP_FLOW)/groute_layers.tcl
-pin_access
 source $::env(TOP_FLOW)/groute_full.tcl
-set_propagated_clock [all_clocks]
 
 # Routed again in the session that inserted them, release-1.0's last diodes
 # left setup at -1.66 ns. The same database routed in a new session gave

@@ -1,4 +1,12 @@
-# Full global routes of the top and their timing, for the sessions after the first
+# Global-route sessions of the top after the first: routing set-up, and full routes with their timing
+
+# Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/groute_layers.tcl
+pin_access
+set_propagated_clock [all_clocks]
 
 # Full routes give the worst 30% of nets by slack the first claim on the
 # crowded gcells and weigh each layer's resistance. On top-route-13's last
