@@ -321,3 +321,26 @@ that measures them.
      - 0 router violations before the antenna repair
      -
      - top_closure.rst
+   * - top-route-15
+     - iso_engine
+     - global route's repair session again from release-1.0's first diodes, with a full route
+       after the electrical repair and after each timing repair; no detailed routing
+     - -0.18 (after the second repair round); -0.35 after the last diodes, routed in the same
+       session
+     - -2.9
+     - +0.03
+     - none
+     -
+     -
+     - top_closure.rst
+   * - top-route-16
+     - iso_engine
+     - as top-route-15, with the last diodes and the last full route each in a session of its
+       own (commit c2b6267); detailed routing without antenna rounds at six threads
+     - -0.31 (end of global route)
+     - -3.6
+     - +0.03
+     - none
+     -
+     -
+     - top_closure.rst

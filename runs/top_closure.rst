@@ -738,3 +738,135 @@ gcell). Their nets are merge nets (about half), the unit buffers' nets and
 the framer's row bits, which cross the merge there on their way to the
 banks. The vertical capacity there, not the channel mouths alone, is what
 the next floorplan step has to free.
+
+Global routes in sessions of their own (release-1.0, top-route-15, top-route-16)
+--------------------------------------------------------------------------------
+
+release-1.0 ran the global-route stage of commit 6309ff9, which puts the
+antenna diodes on every net within 30% of the ratio. Its full routes gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup (slow)
+     - TNS
+     - Hold
+   * - route around the first diodes
+     - -0.21 ns
+     - -6.14 ns
+     - -0.04 ns
+   * - timing repair
+     - -0.84 ns
+     - -31.6 ns
+     - -0.03 ns
+   * - repair round 1
+     - -1.53 ns
+     - -9.9 ns
+     -
+   * - repair round 2
+     - -1.45 ns
+     - -15.8 ns
+     -
+   * - last antenna diodes (2,412 in five rounds)
+     - -1.66 ns
+     - -7.9 ns
+     - +0.02 ns
+
+The stage left 212 nets over the antenna ratio and slews of up to 6.97 ns
+on unit-buffer nets. Two things stand out in its log. After the electrical
+repair's incremental route (247 buffers on 155 nets) the timing repair began
+at -5.72 ns, against -0.21 ns on the full route before it, so it worked on
+loops that the next full route removed again::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -5.716 |     -115.8 | ...
+    final |      29 |     324 |      128 |      0 |    45 |    +0.1% |   -0.257 |       -0.4 | ...
+
+And the last full route, in the session that placed the last diodes, is far
+from what the same database gives when it is routed again in a new session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of release-1.0's final global-route database
+     - Setup
+     - TNS
+   * - guides as saved by the stage
+     - -1.66 ns
+     - -7.94 ns
+   * - full route in a new session
+     - -0.13 ns
+     - -0.58 ns
+   * - a second full route in that session
+     - -0.16 ns
+     - -0.51 ns
+   * - another after ``pin_access`` again
+     - -0.16 ns
+     - -0.51 ns
+
+A second route in one session moves setup by 30 ps, so the router's own
+history is not the cause. What differs is the antenna repair earlier in the
+session, the same step after which every timing repair stopped with EST-0104
+(top-route-12). Detailed routing follows the saved guides, so release-1.0
+routed on the -1.66 ns guides.
+
+top-route-15 ran the repair session again from release-1.0's first diodes,
+with a full route after the electrical repair and after each timing repair
+in place of the incremental routes. top-route-16 then split the stage into
+sessions: the repair session ends by writing its database, the last diodes
+go in on a full route of a new session, and the last full route has a
+session of its own (``global_route_antennas.tcl``,
+``global_route_final.tcl``). Its last diodes are placed without the ratio
+margin of the first ones, since with it release-1.0's last repair took over
+2,400 diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - release-1.0
+     - top-route-15
+     - top-route-16
+   * - electrical repair, full route
+     - (incremental route)
+     - -0.76 ns (TNS -11.4 ns)
+     - the same
+   * - timing repair, full route
+     - -0.84 ns (TNS -31.6 ns)
+     - -0.36 ns (TNS -6.7 ns)
+     - the same
+   * - repair round 1
+     - -1.53 ns
+     - -0.40 ns (TNS -2.6 ns)
+     - the same
+   * - repair round 2
+     - -1.45 ns
+     - -0.18 ns (TNS -1.3 ns)
+     - the same
+   * - repaired database, full route in a new session
+     -
+     -
+     - -0.30 ns (TNS -2.6 ns)
+   * - last diodes
+     - 2,412, routed in the same session: -1.66 ns (TNS -7.9 ns)
+     - 2,817, routed in the same session: -0.35 ns (TNS -2.9 ns)
+     - 3,386, routed in a new session: -0.31 ns (TNS -3.6 ns), hold +0.03 ns
+   * - nets over the antenna ratio at the end
+     - 212
+     - 219
+     - 201
+
+top-route-15 and top-route-16 are the same run up to the end of the repair
+rounds, and each full route there took 5 to 6.5 minutes. The repairs now
+hold what they reach to within 0.2 to 0.4 ns.
+
+The antenna repair of global route does not hold. Each full route after it
+lays the long nets out again. top-route-16's last repair began with 429
+nets over the ratio and still found 58 in its fifth round, and the next
+full route left 201. The worst slews after that route are on the same kind
+of net, from the unit buffers at the spine's edge to the SRAM rows and the
+tiles, at 4.5 to 5.3 ns against 2.51 ns (227 slew and 43 capacitance
+lines; release-1.0: 216 and 35). Detailed routing
+with its own antenna rounds did not converge on them in release-1, so from
+commit 258183f it routes without them and the nets over the ratio stay open
+at sign-off.
