@@ -336,7 +336,8 @@ that measures them.
    * - top-route-16
      - iso_engine
      - as top-route-15, with the last diodes and the last full route each in a session of its
-       own (commit c2b6267); detailed routing without antenna rounds at six threads
+       own (commit c2b6267); detailed routing without antenna rounds at six threads, stopped
+       after its third pass (17,944 violations) to leave the machine to release-1.0
      - -0.31 (end of global route)
      - -3.6
      - +0.03
@@ -344,3 +345,15 @@ that measures them.
      -
      -
      - top_closure.rst
+   * - release-1.0
+     - both
+     - ``make signoff`` from a clean checkout of 6309ff9, stopped in detailed routing and
+       continued at 258183f without the router's antenna rounds (``release.rst``): the tile
+       signed off again (SIGNOFF PASS), the top in detailed routing at this record
+     - -1.66 (end of global route)
+     - -7.9
+     - +0.02 (global route)
+     - none
+     -
+     -
+     - release.rst, top_closure.rst

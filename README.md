@@ -7,17 +7,23 @@ scanned by six copies of the hardened tile `iso_tile`, one per 12-column phi str
 the tiles' kept lists into the event's eight candidates. It is a hard macro on IHP SG13G2 at
 140 MHz, with a 40 MHz slow-control register port, full scan and a March C- memory test.
 
-![Routed top level, run top-route-9](runs/iso_engine_routed.png)
+**The design is not signed off, and release 1.0 is not made.** The tile `iso_tile` is routed to
+GDS and signed off (SIGNOFF PASS, again in the release run release-1.0). The top `iso_engine` has
+no passing sign-off run. Its last sign-off run is on top-route-9, and the release run was still
+routing the top when this state was recorded (`runs/release.rst`). The open targets, each with its
+row in `signoff/pending`:
 
-The design is **not signed off**. The tile `iso_tile` is routed to GDS and its sign-off run gives
-SIGNOFF PASS (tile-route-5, and again in release-1's run). The top is open: its last sign-off run
-is on top-route-9. The top now routes its signals on TopMetal1 and TopMetal2 as well, which takes
-the first global route from -7.55 to -0.91 ns (top-route-13), and every net is routed again in full
-after each repair. Global route still ends 0.6 to 2.4 ns short, because a few gcells at the
-spine's edges beside the channels stay full and the nets routed last through them are looped
-(`runs/top_closure.rst`). The release run (release-1) was started from a clean checkout and was
-stopped at landing in detailed routing's antenna repair, so release 1.0 is not made yet. Every
-open item is in `signoff/pending`. See Status.
+| Target | Last figure | Run | Cause |
+|---|---|---|---|
+| Setup at the slow corner | -1.657 ns routed (TNS -110.6 ns); -1.66 ns at the end of global route | top-route-9 sign-off; release-1.0 | a few full gcells at the spine's edges, round which the last nets routed are sent, and the long nets of the antenna diodes; the flow from commit c2b6267 ends global route at -0.31 ns (top-route-16) |
+| Hold at the fast corner | -0.084 ns (`scan_in[3]`) | top-route-9 sign-off | a scan input path at the fast corner; the flow has repaired hold at both corners since top-route-10, not measured on a routed top since |
+| Antenna ratio | 212 nets over it at the end of global route, not repaired after detailed routing from commit 258183f | release-1.0 | the router's antenna rounds did not converge on the top's long nets |
+| Slew and capacitance | 266 slew and 159 capacitance misses routed; 216 and 35 lines at global route | top-route-9 sign-off; release-1.0 | long, detoured nets from the unit buffers and the merge |
+| Clock insertion through the hierarchy (5.1 ns) | 5.92 ns | top-route-9, `make flat-timing` | tile clock gates unbuffered at the tile pins; the new tree (about 4.05 ns planned) is not measured routed |
+| Reset through test mode's bypass (7.14 ns) | -0.26 ns at the tiles' reset pins, -1.86 ns flat | top-route-9 | the pin's delay then counted from the clock at the port registers; it counts from the pin since commit 21217bb, not measured on a routed top since |
+| Idle power (15% of full load) | 8.30%, but the run failed | top-route-9, `make idle-power` | one driven net without parasitics (`clock_gate_test_enable_or`), which the flow no longer builds; not measured on a routed top since |
+
+![Routed top level, run top-route-9](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
@@ -41,18 +47,18 @@ sign-off run). The outline figures for the floorplan are:
 | Tile cells (plan: about 17,000) | | 15,290 synthesised, 17,409 placed | tile-synth-1, tile-route-5 |
 | Top's own cells (plan: about 12,000) | | 12,327 at the first synthesis | tile-synth-1 record |
 | Tile outline | 1:2, 58% starting utilization, pins on one long edge | 869.76 x 434.70 um, 58.01%, all pins south | tile-place-1 |
-| Tile timing, routed | setup at slow, hold at fast, 5% OCV | setup +0.182 ns, hold +0.031 ns | tile-route-5 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | tile-route-5 |
+| Tile timing, routed | setup at slow, hold at fast, 5% OCV | setup +0.182 ns, hold +0.031 ns | tile-route-5, release-1.0 sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | tile-route-5, release-1.0 |
 | Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.30 ns with the sign-off's clk driver | tile-route-5 |
 | Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5 |
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,742 synthesised (merge 11,458) | top-route-1 |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations after fifteen passes (78 minutes), then 252 nets over the antenna ratio; the routing around their 488 diodes stood at 78 violations after eleven passes when the run was stopped | release-1 |
+| Top detailed routing | no violations | release-1.0, without the router's antenna rounds: 1,060 violations after seven passes (1 hour 33 minutes) when this state was recorded. release-1: no violations after fifteen passes, then 252 nets over the antenna ratio, and its antenna round stood at 78 violations after eleven passes when it was stopped | release-1.0, release-1 |
 | Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
 | Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns | top-route-11 |
-| Top timing at global route, sign-off's RC corners | | first full route -0.91 ns (top-route-12 without the top metals: -7.55 ns); at the end of the stage -2.43 ns (TNS -39.9 ns), hold -0.23 ns | top-route-13, release-1 |
+| Top timing at global route, sign-off's RC corners | | end of the stage: -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns | release-1.0, top-route-16 |
 | Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
 | Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
@@ -122,25 +128,32 @@ dates. `build/` may be a link to a cache folder; every result is rebuilt from co
 Closed: the specification, interface and design review, the reference model, the RTL of both
 levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench, the four-lane test,
 coverage and mutants at both levels, constraints by mode, the tile from RTL to a signed-off GDS
-(tile-route-5), and the top through placement, clock tree, global and detailed routing to GDS.
+(tile-route-5, signed off again in release-1.0), and the top through placement, clock tree, global
+and detailed routing to GDS (top-route-9).
 The flow now times at sign-off's RC corners at every stage, and the tile's views are written from
 their own corner's SPEF. The hand-off set (`make handoff`, `doc/handoff.rst`) and its checks
 against the layout build on the finished layouts.
 
 Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
-- the top's timing after routing. Each repair at global route meets its own view, and each full
-  route after it takes 0.6 to 1 ns back, more after the last antenna diodes (release-1: -0.94 to
-  -2.43 ns). The remaining cause is a handful of full gcells at the spine's edges beside the
-  channels. The worst paths at global route are now the memory test's pattern bits to the far
-  banks (-1.19 ns on top-route-13) as well as merge paths;
+- the top's timing after routing. The repairs at global route now work on full routes, and the
+  last diodes and the last full route have sessions of their own, since a full route in the
+  session that placed the diodes read -1.66 ns where a new session read -0.13 ns on the same
+  database (release-1.0). That flow (commit c2b6267) ends global route at -0.31 ns (top-route-16)
+  and has not yet been routed in detail. A handful of full gcells at the spine's edges remain the
+  cause of what the full routes take back;
+- antennas on the top. The global route's diodes do not hold through the next full route (58
+  nets over the ratio on their own route, 201 on the next), and the router's own rounds did not
+  converge, so from commit 258183f the nets over the ratio stay open after detailed routing;
 - the timing ECO routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it has not
   yet finished on a routed top;
 - the reset pins' delays count from the pins, and the clock insertion delay of the new tree, are
   not yet measured on a routed layout at sign-off;
-- the release run and release 1.0. `make signoff` from a clean checkout (release-1, commit
-  f7905fa) built and signed off the tile in 30 minutes and took the top through global routing in
-  1 hour 36 minutes and detailed routing to no violations in about an hour, but its antenna repair
-  round was still routing when the run had to stop.
+- the release run and release 1.0. `make signoff` from a clean checkout (release-1.0,
+  `runs/release.rst`) built and signed off the tile in 37 minutes and took the top through global
+  route in 1 hour 55 minutes. It was stopped in detailed routing, continued without the router's
+  antenna rounds, and was still routing the top when this state was recorded. The hand-off set,
+  the power figures and the integration notes (`doc/integration.rst`, still on top-route-9) wait
+  for a finished top.
 
 Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off bench, since it
 shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
