@@ -63,3 +63,9 @@ from the same global-route database at 10:57.
      - running at this record
      - 41,356, 21,341, 17,746, 3,493, 1,774 and 1,258 violations after the first six passes;
        the sixth took 15 minutes at 31 minutes of processor time
+
+The tile's rows of ``runs/signoff.csv`` were written by a second sign-off
+run on release-1.0's tile with ``--record`` (same commit and build folder,
+its own output folder, six threads), which gave the same figures and
+SIGNOFF PASS (28 checks; the record check is not applicable when it
+writes).
