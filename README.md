@@ -23,7 +23,7 @@ row in `signoff/pending`:
 | Reset through test mode's bypass (7.14 ns) | -0.26 ns at the tiles' reset pins, -1.86 ns flat | top-route-9 | the pin's delay then counted from the clock at the port registers; it counts from the pin since commit 21217bb, not measured on a routed top since |
 | Idle power (15% of full load) | 8.30%, but the run failed | top-route-9, `make idle-power` | one driven net without parasitics (`clock_gate_test_enable_or`), which the flow no longer builds; not measured on a routed top since |
 
-![Routed top level, run top-route-9](runs/iso_engine_routed.png)
+![Routed top level, run release-1.0](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
