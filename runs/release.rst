@@ -60,9 +60,23 @@ from the same global-route database at 10:57.
      - 16.5 min
      - SIGNOFF PASS (29 checks), the same figures
    * - top-route, detailed routing
-     - running at this record
-     - 41,356, 21,341, 17,746, 3,493, 1,774 and 1,258 violations after the first six passes;
-       the sixth took 15 minutes at 31 minutes of processor time
+     - 2 h 44 min
+     - no violations after 22 passes: 41,356, 21,341, 17,746, 3,493, 1,774, 1,258, 1,060,
+       757, 379, 347, 147, 61, 57, 55, 51, 27, 27, 27, 13, 3, 3 and 0; 235 nets (263 pins) over
+       the antenna ratio, not repaired
+   * - top-gds (fill, final report, GDS)
+     - 3.5 min
+     - the flow's final timing on sign-off's RC corners: setup -1.55 ns (TNS -17.2 ns, 41
+       endpoints), hold +0.034 ns; 146 slew, 63 capacitance and 190 fanout limits missed
+   * - topmetal2
+     - 3 s
+     - pass
+
+The passes after the fourth took 10 to 15 minutes each at two to three
+threads' worth of processor time, on the violations at the west edge of the
+spine level with bank 1. Of the 1,258 violations after the sixth pass, 910
+lay within x 800 to 1,000 um and y 900 to 1,100 um, and 710 of all were on
+Metal2.
 
 The tile's rows of ``runs/signoff.csv`` were written by a second sign-off
 run on release-1.0's tile with ``--record`` (same commit and build folder,
