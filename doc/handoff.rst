@@ -49,7 +49,7 @@ set into ``build/handoff``. The run name goes into the manifest, so a release ru
 
 .. code-block:: sh
 
-   make handoff HANDOFF_RUN=top-route-9 HANDOFF_TILE_RUN=tile-route-4
+   make handoff HANDOFF_RUN=release-1.0
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +172,14 @@ drops an obstruction layer, and expects the matching group of the pin check to f
 and expects the timing check, which passes the written view on those ports, to report them. An
 empty LEF and a missing SPEF stop the checks.
 
-Results on top-route-9
+Results on release-1.0
 ======================
 
-Both pin checks pass: 377 pins and 504 pin shapes at the top, 239 pins and 248 shapes at the tile.
-The timing check fails at both levels and is kept as a listed miss.
+The set of the release run (commit 258183f) was built with ``make handoff HANDOFF_RUN=release-1.0``
+and checked with ``make handoff-check``. Its manifest is ``runs/release-1.0_manifest.tsv``. Both pin
+checks pass: 377 pins, 504 pin shapes and 379 GDS labels at the top (signal pins 290 west, 59
+south, 26 east), 239 pins and 248 shapes at the tile (237 signal pins south). The timing check
+fails on three of the four views and is kept as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -188,29 +191,28 @@ The timing check fails at both levels and is kept as a listed miss.
      - Largest differences, view against layout
    * - top, slow
      - 140
-     - 84
-     - ``tower_data[0]`` hold 483 ps optimistic, setup 466 ps pessimistic. ``cand_phi[3]`` and
-       ``scan_out[6]`` latest arrival 258 ps optimistic.
+     - 34
+     - ``tower_valid`` setup 467 ps pessimistic and hold 467 ps optimistic, ``tower_data[287]``
+       466 ps, ``scan_in[6]`` 440 ps
    * - top, fast
      - 140
-     - 80
-     - ``tower_valid`` hold 270 ps optimistic, setup 294 ps pessimistic. ``scan_out[6]`` earliest
-       arrival 112 ps optimistic.
+     - 28
+     - ``tower_valid`` setup 157 ps pessimistic and hold 157 ps optimistic
    * - tile, slow
      - 122
-     - 11
-     - ``row_first`` hold 96 ps optimistic
+     - 20
+     - ``row_first`` setup 106 ps pessimistic, ``rst_n`` hold 59 ps optimistic
    * - tile, fast
      - 122
-     - 3
-     - ``row_first`` setup 57 ps pessimistic
+     - 0
+     - ``row_first`` 35 ps, within the 50 ps tolerance
 
-The misses have two causes. The views are written from the nominal extraction, so at the maximum
-RC corner the top's clock-to-output arcs of ``clk`` are 130 to 260 ps early, and at the minimum RC
-corner 55 to 110 ps late. The inputs with long wires inside the block (the tower bus, the ``clk``
-scan inputs and the tile's ``row_first`` and ``row_valid``) miss with setup pessimistic and hold
-optimistic by the same amount, and they miss as well when the check is given the nominal SPEF. Their arcs already hold the delay of the
-``sg13g2_buf_2`` that the constraints drive each input with, into the port's wire of about 0.2 pF,
-and a chip timer adds its own driver's delay again. Until the views are written from the corner's
-SPEF and the inputs are buffered at the pins, the chip must not take the hold of the tower and scan
-inputs from the slow and fast views.
+Every miss is an input with a long wire inside the block: the tower bus and ``tower_valid`` and
+``tower_first``, the ``clk`` scan inputs and ``reg_addr[0]`` and ``reg_wdata[8]`` at the top, and
+``row_first``, ``row_valid`` and ``rst_n`` at the tile. Setup is pessimistic and hold optimistic by
+the same amount. Their arcs already hold the delay of the ``sg13g2_buf_2`` that the constraints
+drive each input with, into the port's wire of about 0.2 pF, and a chip timer adds its own
+driver's delay again. The clock-to-output arcs, which missed by up to 258 ps on top-route-9's
+views written from the nominal extraction, no longer miss now that each view is written from its
+own corner's SPEF. Until the inputs are buffered at the pins, the chip must not take the hold of the
+tower and scan inputs from the slow and fast views.
