@@ -74,14 +74,13 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Routing
-# Signals route on TopMetal1 and TopMetal2 too. On Metal2 to Metal5 alone the
-# tiles (which obstruct Metal1 to Metal5) left the tiles' outputs and the
-# merge only the channels, whose mouths at the spine filled up in the first
-# global route: setup -7.55 ns there, with 160 um merge nets given 5 mm of
-# detour (top-route-12). With both top metals, over the tiles and the SRAMs
-# too, the same tree routed at -0.91 ns (top-route-13).
+# Signals route on Metal2 to Metal5. TopMetal1 and TopMetal2 carry the grid
+# alone, as the specification's routing limit (top layer Metal5) requires.
+# From top-route-13 to release-1.0 signals also routed on both top metals,
+# which took the first global route from -7.55 to -0.91 ns, and release-1.0's
+# sign-off failed its routing check with 799 nets above Metal5.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MAX_ROUTING_LAYER = Metal5
 
 include $(TOP_FLOW)/backend.mk
 endif
