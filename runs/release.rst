@@ -71,12 +71,72 @@ from the same global-route database at 10:57.
    * - topmetal2
      - 3 s
      - pass
+   * - top-signoff
+     - 20 min
+     - SIGNOFF FAIL: 24 checks pass; routing, antenna and drc fail; slack, clocks, electrical
+       and record are open
+   * - scan-flush
+     - 19 min
+     - pass, at both levels
+   * - strict-antenna, idle-power, flat-timing
+     - see below
+     -
 
 The passes after the fourth took 10 to 15 minutes each at two to three
 threads' worth of processor time, on the violations at the west edge of the
 spine level with bank 1. Of the 1,258 violations after the sixth pass, 910
 lay within x 800 to 1,000 um and y 900 to 1,100 um, and 710 of all were on
 Metal2.
+
+The top's sign-off lines::
+
+    FAIL  antenna      0 of 1 items passed, 487 s
+    OPEN  electrical   7 of 19 items passed, 592 s
+    OPEN  slack        38 of 39 items passed, 592 s
+    FAIL  routing      4 of 6 items passed, 744 s
+    FAIL  drc          3 of 4 items passed, 821 s
+    OPEN  clocks       15 of 16 items passed, 845 s
+    figures: ... synth_cells=25712 die_area_um2=5.4571e+06 core_area_um2=5.2088e+06
+      cell_area_um2=5.8342e+05 wire_length_um=6.1829e+06 power_mw=72.558 period_ns=7.14
+      setup_slack_ns=-2.1429 hold_slack_ns=0.035065 timed_endpoints=17389 ...
+    SIGNOFF FAIL iso_engine (not signed off): 24 passed; failed: routing, antenna, drc;
+      open: slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+.. list-table:: The top's failing items
+   :header-rows: 1
+
+   * - Check
+     - Item
+   * - routing
+     - 799 nets above Metal5, the specification's top routing layer (``bank_clk[0]`` on
+       TopMetal1, ``best_et[114]`` on TopMetal2 and others), and one TopMetal1 spacing marker
+       on ``row[185]`` at (892.94, 368.34) um. Signals have routed on both top metals since
+       top-route-13; commit c7dccbf takes the top back to Metal2 to Metal5.
+   * - drc
+     - the same TopMetal1 marker (TM1.b, 1.64 um)
+   * - antenna
+     - 235 nets over the ratio (``best_iso[12]`` at ``unit_buffer_2266/A``: 324.7 on Metal3,
+       limit 200), unrepaired after detailed routing from commit 258183f
+   * - slack
+     - setup -2.143 ns (func, slow) from ``u_merge/pair_45[36]`` to
+       ``u_merge/behind_01_45[17]``, 122 of 9,124 endpoints, 51.2 ns in all. The register's
+       output net carries 904 fF (2.83 ns of slew, 2.05 ns through the flop). Typical +1.452 ns,
+       fast +2.287 ns; shift +2.258 ns at slow. Hold +0.035 ns at the fast corner, +0.233 ns
+       at slow, in both modes.
+   * - clocks
+     - port-register spread 0.533 ns against 0.5 ns on ``clk`` at the slow corner (10 of 756
+       port registers, ``u_merge/final_list[160]`` at 2.928 ns against a mean of 3.460 ns)
+   * - electrical
+     - at the slow corner 249 slew misses (worst 4.883 ns against 2.507 ns at
+       ``unit_buffer_821/A``) and 118 capacitance misses (worst 713 fF against 300 fF at
+       ``u_framer/row_lower[108]``); at the fast corner three slew misses on SRAM data pins
+       (0.506 ns against 0.38 ns at bank 0's ``A_DIN[23]``)
+   * - record
+     - no figures of the top in ``runs/signoff.csv``
+
+Static IR drop was 0.147% (1.76 mV, limit 1.0%), the clock's mean arrival at the port
+registers 3.460 ns at the slow corner, and the power over the whole workload run 72.56 mW at the
+typical corner (55.23 mW of it in the tiles and SRAMs, 9.66 mW in the top's clock network).
 
 The tile's rows of ``runs/signoff.csv`` were written by a second sign-off
 run on release-1.0's tile with ``--record`` (same commit and build folder,

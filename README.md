@@ -7,21 +7,20 @@ scanned by six copies of the hardened tile `iso_tile`, one per 12-column phi str
 the tiles' kept lists into the event's eight candidates. It is a hard macro on IHP SG13G2 at
 140 MHz, with a 40 MHz slow-control register port, full scan and a March C- memory test.
 
-**The design is not signed off, and release 1.0 is not made.** The tile `iso_tile` is routed to
-GDS and signed off (SIGNOFF PASS, again in the release run release-1.0). The top `iso_engine` has
-no passing sign-off run. Its last sign-off run is on top-route-9, and the release run was still
-routing the top when this state was recorded (`runs/release.rst`). The open targets, each with its
-row in `signoff/pending`:
+**The design is not signed off.** Release 1.0 is the release run release-1.0 (commit 258183f,
+`runs/release.rst`, release note in `doc/release_notes.rst`). Its tile `iso_tile` is signed off
+(SIGNOFF PASS). Its top `iso_engine` is routed to GDS with no router violations but ends SIGNOFF
+FAIL: the routing, antenna and DRC checks fail and slack, clocks and electrical are open. The open
+targets, each with its row in `signoff/pending`:
 
-| Target | Last figure | Run | Cause |
-|---|---|---|---|
-| Setup at the slow corner | -1.657 ns routed (TNS -110.6 ns); -1.66 ns at the end of global route | top-route-9 sign-off; release-1.0 | a few full gcells at the spine's edges, round which the last nets routed are sent, and the long nets of the antenna diodes; the flow from commit c2b6267 ends global route at -0.31 ns (top-route-16) |
-| Hold at the fast corner | -0.084 ns (`scan_in[3]`) | top-route-9 sign-off | a scan input path at the fast corner; the flow has repaired hold at both corners since top-route-10, not measured on a routed top since |
-| Antenna ratio | 212 nets over it at the end of global route, not repaired after detailed routing from commit 258183f | release-1.0 | the router's antenna rounds did not converge on the top's long nets |
-| Slew and capacitance | 266 slew and 159 capacitance misses routed; 216 and 35 lines at global route | top-route-9 sign-off; release-1.0 | long, detoured nets from the unit buffers and the merge |
-| Clock insertion through the hierarchy (5.1 ns) | 5.92 ns | top-route-9, `make flat-timing` | tile clock gates unbuffered at the tile pins; the new tree (about 4.05 ns planned) is not measured routed |
-| Reset through test mode's bypass (7.14 ns) | -0.26 ns at the tiles' reset pins, -1.86 ns flat | top-route-9 | the pin's delay then counted from the clock at the port registers; it counts from the pin since commit 21217bb, not measured on a routed top since |
-| Idle power (15% of full load) | 8.30%, but the run failed | top-route-9, `make idle-power` | one driven net without parasitics (`clock_gate_test_enable_or`), which the flow no longer builds; not measured on a routed top since |
+| Target | release-1.0 | Cause |
+|---|---|---|
+| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5 |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
+| Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
+| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
+| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten merge output registers clocked early |
+| Hold | met: +0.035 ns at the fast corner | |
 
 ![Routed top level, run release-1.0](runs/iso_engine_routed.png)
 
@@ -52,18 +51,18 @@ sign-off run). The outline figures for the floorplan are:
 | Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.30 ns with the sign-off's clk driver | tile-route-5 |
 | Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5 |
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
-| Top's own cells, with the rank merge | | 25,742 synthesised (merge 11,458) | top-route-1 |
+| Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | release-1.0, without the router's antenna rounds: 1,060 violations after seven passes (1 hour 33 minutes) when this state was recorded. release-1: no violations after fifteen passes, then 252 nets over the antenna ratio, and its antenna round stood at 78 violations after eleven passes when it was stopped | release-1.0, release-1 |
-| Top detailed routing, last finished | no violations | no violations after ten passes, no antenna violations after three repair rounds; sign-off: 0 DRC markers, LVS and antenna rules met | top-route-9 |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.657 ns (TNS -110.6 ns), hold -0.084 ns | top-route-9, sign-off |
-| Top timing on the flow's estimates at sign-off's RC corners | | placed -0.04 ns; built tree -0.09 ns, hold +0.05 ns | top-route-11 |
+| Top detailed routing | no violations | no violations after 22 passes (2 h 44 min), without the router's antenna rounds: 235 nets over the antenna ratio | release-1.0 |
+| Top routing layers | Metal1 to Metal5 for signals | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | release-1.0, sign-off |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.143 ns (TNS -51.2 ns, 122 endpoints), typical +1.452 ns, fast +2.287 ns; hold +0.035 ns (fast), +0.233 ns (slow); shift: setup +2.258 ns, hold +0.035 ns | release-1.0, sign-off |
+| Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
 | Top timing at global route, sign-off's RC corners | | end of the stage: -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns | release-1.0, top-route-16 |
 | Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
 | Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
-| Top static IR drop | at most 1.0% | 0.244% (2.93 mV) | top-route-9, sign-off |
-| Top power, workload at the typical corner | | 74.85 mW over the whole workload run: 19.34 mW in the top's own cells and clock network, 49.39 mW in the six tiles, 6.12 mW in the twelve SRAMs | top-route-9, sign-off |
+| Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
+| Top power, workload at the typical corner | | 72.56 mW over the whole workload run: 55.23 mW in the six tiles and twelve SRAMs, 9.66 mW in the top's clock network | release-1.0, sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
