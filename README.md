@@ -128,31 +128,32 @@ Closed: the specification, interface and design review, the reference model, the
 levels at full size (`SEED_LANES` = 6, frozen at b8d82f7), the testbench, the four-lane test,
 coverage and mutants at both levels, constraints by mode, the tile from RTL to a signed-off GDS
 (tile-route-5, signed off again in release-1.0), and the top through placement, clock tree, global
-and detailed routing to GDS (top-route-9).
-The flow now times at sign-off's RC corners at every stage, and the tile's views are written from
-their own corner's SPEF. The hand-off set (`make handoff`, `doc/handoff.rst`) and its checks
-against the layout build on the finished layouts.
+and detailed routing to GDS (top-route-9, release-1.0).
+The flow times at sign-off's RC corners at every stage, and each view is written from its own
+corner's SPEF. The hand-off set of release-1.0 builds from a clean checkout, with its manifest in
+`runs/release-1.0_manifest.tsv`, and its pin checks pass at both levels (`doc/handoff.rst`).
 
-Open, each with its figure and cause in `signoff/pending` and the runs in `runs/top_closure.rst`:
-- the top's timing after routing. The repairs at global route now work on full routes, and the
-  last diodes and the last full route have sessions of their own, since a full route in the
-  session that placed the diodes read -1.66 ns where a new session read -0.13 ns on the same
-  database (release-1.0). That flow (commit c2b6267) ends global route at -0.31 ns (top-route-16)
-  and has not yet been routed in detail. A handful of full gcells at the spine's edges remain the
-  cause of what the full routes take back;
-- antennas on the top. The global route's diodes do not hold through the next full route (58
-  nets over the ratio on their own route, 201 on the next), and the router's own rounds did not
-  converge, so from commit 258183f the nets over the ratio stay open after detailed routing;
+Open, each with its figure and cause in `signoff/pending` and the runs in `runs/release.rst` and
+`runs/top_closure.rst`:
+- the top's routing layers. From top-route-13 to release-1.0 the flow routed signals on TopMetal1
+  and TopMetal2, which the specification keeps for the grid. Commit c7dccbf returns the top to
+  Metal2 to Metal5, on which top-route-12 had ended its first global route at -7.55 ns, so the
+  top's timing has to be closed again within those layers;
+- the top's timing after routing (release-1.0: -2.143 ns). The repairs at global route now work
+  on full routes, and the last diodes and the last full route have sessions of their own, since
+  a full route in the session that placed the diodes read -1.66 ns where a new session read
+  -0.13 ns on the same database. That flow (commit c2b6267) ends global route at -0.31 ns on the
+  top metals (top-route-16) and has not been routed in detail. A handful of full gcells at the
+  spine's edges remain the cause of what the full routes take back, and detailed routing spent
+  most of its passes on the spine's west edge level with bank 1;
+- antennas on the top (235 nets). The global route's diodes do not hold through the next full
+  route, and the router's own rounds did not converge, so from commit 258183f the nets over the
+  ratio stay open after detailed routing;
 - the timing ECO routes only the nets that it changes (`flow/iso_engine/eco.tcl`), but it has not
   yet finished on a routed top;
-- the reset pins' delays count from the pins, and the clock insertion delay of the new tree, are
-  not yet measured on a routed layout at sign-off;
-- the release run and release 1.0. `make signoff` from a clean checkout (release-1.0,
-  `runs/release.rst`) built and signed off the tile in 37 minutes and took the top through global
-  route in 1 hour 55 minutes. It was stopped in detailed routing, continued without the router's
-  antenna rounds, and was still routing the top when this state was recorded. The hand-off set,
-  the power figures and the integration notes (`doc/integration.rst`, still on top-route-9) wait
-  for a finished top.
+- the release is not signed off (`doc/release_notes.rst`). The steps of release-1.0 on its
+  critical path took about five and a half hours, 2 h 44 min of them in the top's detailed
+  routing.
 
 Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off bench, since it
 shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
