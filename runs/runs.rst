@@ -349,11 +349,12 @@ that measures them.
      - both
      - ``make signoff`` from a clean checkout of 6309ff9, stopped in detailed routing and
        continued at 258183f without the router's antenna rounds (``release.rst``): the tile
-       signed off again (SIGNOFF PASS), the top in detailed routing at this record
-     - -1.66 (end of global route)
-     - -7.9
-     - +0.02 (global route)
+       SIGNOFF PASS; the top routed to GDS, SIGNOFF FAIL (799 nets above Metal5, 235 nets over
+       the antenna ratio, one TopMetal1 spacing marker)
+     - -2.143 (sign-off); -1.66 at the end of global route
+     - -51.2
+     - +0.035 (fast)
      - none
-     -
-     -
+     - 0 router violations; 1 DRC marker (TM1.b)
+     - 583,420
      - release.rst, top_closure.rst
