@@ -871,8 +871,8 @@ with its own antenna rounds did not converge on them in release-1, so from
 commit 258183f it routes without them and the nets over the ratio stay open
 at sign-off.
 
-A global route of top-route-16's tree with the derates that the kit's
-users advise for Metal2 and Metal3 (0.65 and 0.50, against 0.30 and 0.20)
+A global route of top-route-16's tree with the derates advised for this
+kit on Metal2 and Metal3 (0.65 and 0.50, against 0.30 and 0.20)
 was still removing overflow after 57 extra rounds of its first route, over
 an hour, when it was stopped. It still routed on both top metals, which
 release-1.0's sign-off then showed to be outside the specification's
