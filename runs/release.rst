@@ -78,9 +78,16 @@ from the same global-route database at 10:57.
    * - scan-flush
      - 19 min
      - pass, at both levels
-   * - strict-antenna, idle-power, flat-timing
-     - see below
-     -
+   * - strict-antenna
+     - 25 min
+     - FAIL at both levels: the tile has 2 gates at a ratio of 201.1, the top 614 up to 1,891.3
+   * - flat-timing
+     - 5.5 min
+     - FAIL: the tile alone passes; flat, setup -2.143 ns (func, slow, 119 endpoints) and hold
+       -0.008 ns (fast, both modes, 2 endpoints); clock insertion 2.34 to 3.96 ns (limit 5.1 ns)
+   * - idle-power
+     - 10.5 min
+     - pass: 7.73% at the typical corner and 7.75% at the slow corner
 
 The passes after the fourth took 10 to 15 minutes each at two to three
 threads' worth of processor time, on the violations at the west edge of the
@@ -143,3 +150,94 @@ run on release-1.0's tile with ``--record`` (same commit and build folder,
 its own output folder, six threads), which gave the same figures and
 SIGNOFF PASS (28 checks; the record check is not applicable when it
 writes).
+
+The run ended at 14:14 with ``10 passed, 3 failed`` (top-signoff, strict-antenna and
+flat-timing). The second part took 3 h 34 min, and the steps on the critical path of both parts,
+without the stopped routing and the tile's second sign-off, about 5 h 30 min.
+
+Checks of our own
+-----------------
+
+Flat timing of both levels (``make flat-timing``)::
+
+    func slow_1p08V_125C insertion_max_ns 3.9628 u_framer/slot_settings[37]$_DFFE_PP_/CLK
+    func slow_1p08V_125C insertion_min_ns 2.3367 u_bank_0/u_sram_hi/u_macro/A_CLK
+    func slow_1p08V_125C problem setup slack -2.1429 ns at 119 endpoints
+    func fast_1p32V_m40C hold_path_1 -0.0078 tower_data[131] -> u_framer/row_lower[131]$_DFF_P_/D
+    shift slow_1p08V_125C setup_path_1 1.0039 rst_n -> u_tile_2/u_control.list_insert$_DFF_PN0_/RESET_B
+    FLAT_TIMING FAIL (build/own_sta/iso_engine/flat_timing.txt)
+
+The clock reaches every flop of the hierarchy within 3.96 ns at the slow corner, against 5.92 ns on
+top-route-9, now that each tile's clock gate has a buffer at the tile's pin. The raw reset in
+test mode reaches the tiles' control flops with 1.00 ns to spare (top-route-9: -1.86 ns). The
+hold miss at the fast corner is on two tower inputs into the framer, which sign-off's hold at the
+same corner does not show (its worst is +0.035 ns). The difference between the two runs on these
+paths has not been traced yet.
+
+Idle power (``make idle-power``), from the gate-level simulation of the sign-off bench's workload
+on the final netlists and the flow's SPEF, with the bench's load window (253.7 to 29,070.5 ns)
+and idle stretch (29,184.8 to 44,178.8 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, window
+     - Standard cells (mW)
+     - Clock network (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - typical, full load
+     - 51.186
+     - 47.206
+     - 19.545
+     - 117.922
+   * - typical, idle
+     - 2.060
+     - 5.545
+     - 0.001
+     - 7.606
+   * - slow, full load
+     - 41.836
+     - 36.918
+     - 19.777
+     - 98.516
+   * - slow, idle
+     - 1.731
+     - 4.375
+     - 0.004
+     - 6.110
+
+::
+
+    PASS idle power typ_1p20V_25C: 7.605 mW is 7.73% of the full-load 98.392 mW (limit 15.0%,
+      standard cells with the clock network); 6.45% with the SRAMs
+    PASS idle power slow_1p08V_125C: 6.106 mW is 7.75% of the full-load 78.753 mW (limit 15.0%,
+      standard cells with the clock network); 6.20% with the SRAMs
+
+The figures cover the top and the six tiles flat. The sign-off's 72.56 mW is the average over the
+whole workload run, idle stretch, start and drain included, with each tile counted from its own
+run (``runs/power.rst`` compares the two on top-route-9).
+
+Strict antenna (``make strict-antenna``)::
+
+    iso_tile    Ant.b_Metal3 .. Ant.b_TopMetal2   200    2   201.1
+    iso_engine  Ant.b_Metal2                      200   60   452.9
+                Ant.b_Metal3                      200  272  1891.3
+                Ant.b_TopMetal2                   200  614  1891.3
+    STRICT_ANTENNA FAIL: antenna violations remain
+
+The top's 614 gates go with the 235 nets (263 pins) that sign-off's antenna check names. This
+deck counts a diode only from the metal that joins it, so it finds more. The tile's two gates at
+201.1 are over the limit by 0.6%, which the check reports and never passes; the tile's sign-off
+antenna check passes.
+
+The scan flush passes on both levels' final netlists (seven top chains through the tiles' chains,
+11,870 flops), and the TopMetal2 spacing check finds no violation in the top's GDS.
+
+Hand-off set
+------------
+
+``make handoff HANDOFF_RUN=release-1.0`` built the set from the run's build folder, and ``make
+handoff-check`` held it to the layout: both pin checks pass, and the view timing check fails on
+inputs with long wires inside the block (*Tower isolation engine: hand-off set*, section Results
+on release-1.0). The manifest is ``runs/release-1.0_manifest.tsv``.
