@@ -31,8 +31,15 @@ Closed
 * The top's function checks: bench, coverage, mutants, equivalence, gate-level simulation and
   crossings pass, as do its placement, grid, LVS, IR drop (0.147%), parasitics, constraints,
   exceptions and power checks. Hold is met at every corner and mode (+0.035 ns).
+* The clock insertion delay through the hierarchy (2.34 to 3.96 ns against 5.1 ns), the raw
+  reset through test mode's bypass (+1.00 ns in flat timing) and idle power (7.73% of full load at
+  the typical corner, 7.75% at the slow corner, against 15%).
 * The hand-off set builds from a clean checkout, and its pin checks pass at both levels. The scan
   flush and the TopMetal2 spacing check pass on the release layout.
+
+Power at full load is 117.92 mW at the typical corner (standard cells 51.19 mW, clock network
+47.21 mW, SRAMs 19.55 mW) and 98.52 mW at the slow corner, and 7.61 and 6.11 mW in the bench's
+idle stretch, from ``make idle-power`` on the release layout.
 
 Open
 ----
@@ -66,9 +73,13 @@ Each item has its row in the project's pending list and its record in the run re
    * - View timing against the layout
      - the inputs with long wires miss by up to 467 ps
      - buffer the inputs at the pins
-   * - Checks of our own
-     - see the release record
-     -
+   * - Flat timing of both levels
+     - setup as in sign-off; hold -0.008 ns at the fast corner on two tower inputs, which the
+       top's sign-off does not show
+     - trace the difference between the two runs
+   * - Strict antenna check
+     - 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's
+     - with the antenna item above
 
 How to rebuild it
 -----------------

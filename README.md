@@ -19,8 +19,13 @@ targets, each with its row in `signoff/pending`:
 | Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
 | Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
-| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten merge output registers clocked early |
-| Hold | met: +0.035 ns at the fast corner | |
+| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten of the 756 port registers clocked early, the worst a merge output register (2.928 ns against a mean of 3.460 ns) |
+| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing -0.008 ns on two tower inputs at the fast corner | not yet traced |
+| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
+
+Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
+mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
+flush and the TopMetal2 spacing.
 
 ![Routed top level, run release-1.0](runs/iso_engine_routed.png)
 
@@ -59,10 +64,10 @@ sign-off run). The outline figures for the floorplan are:
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
 | Top timing at global route, sign-off's RC corners | | end of the stage: -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns | release-1.0, top-route-16 |
 | Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | planned at about 4.0 ns by the built tree (tile pins 2.49 to 2.67 ns, top flops up to 4.05 ns); routed on top-route-9: 3.01 to 5.92 ns | top-route-11 tree, top-route-9 `make flat-timing` |
-| Idle power | at most 15% of full load | 8.30% at the typical corner (8.420 of 101.498 mW), 8.31% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window | top-route-9, `make idle-power` (runs/power.rst) |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.34 to 3.96 ns at the slow corner (SRAM clock pins earliest) | release-1.0, `make flat-timing` |
+| Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
-| Top power, workload at the typical corner | | 72.56 mW over the whole workload run: 55.23 mW in the six tiles and twelve SRAMs, 9.66 mW in the top's clock network | release-1.0, sign-off |
+| Top power, full load and idle | | typical: 117.92 mW at full load (cells 51.19, clock network 47.21, SRAMs 19.55), 7.61 mW idle; slow: 98.52 and 6.11 mW. Over the whole workload run the sign-off gives 72.56 mW at the typical corner | release-1.0, `make idle-power` and sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
