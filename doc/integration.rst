@@ -8,11 +8,12 @@ runs from one supply pair. The chip sees only the top's pins. Events come in on 
 candidates leave on the east edge, and the clocks, resets, register port and scan pins sit on the
 south edge under the spine.
 
-The block is not signed off. The layout described here is run top-route-9. It is routed with no DRC,
-LVS or antenna violations but was finished without the timing ECO, so it still misses timing (see
-`Known misses`_). A later run will replace it. Every table of figures names the run it comes from,
-and the pin tables are generated from the layout, so both can be brought up to date one table at a
-time.
+The block is not signed off. The layout described here is run release-1.0, the release run at commit
+258183f. Its router finished with no DRC violations. From that commit, though, detailed routing runs
+without the router's antenna rounds, so the 235 nets over the antenna ratio after routing were not
+repaired. The layout also misses timing, and the sign-off finds one TopMetal1 spacing violation and
+signals routed above its layer limit (see `Known misses`_). Every table of figures names the run it
+comes from, and all of them come from release-1.0. The pin tables are generated from the layout.
 
 Outline and pins
 ================
@@ -26,24 +27,25 @@ Outline and pins
      - Run
    * - Outline
      - 2,336.04 x 2,336.04 um (5.457 mm2), fixed at the RTL freeze
-     - top-route-9
+     - release-1.0
    * - Core
      - 2,281.44 x 2,283.12 um, its lower left corner at (25.44, 26.46) um
-     - top-route-9
+     - release-1.0
    * - Signal pins
      - 375, on Metal3 at the west and east edges and on Metal2 at the south edge, none on the north
        edge
-     - top-route-9
+     - release-1.0
    * - Pin grid
      - Metal2 pins on a 0.48 um grid in x and Metal3 pins on a 0.42 um grid in y, counted from the
        block's origin, at least 0.96 um (south) and 0.84 um (west and east) apart
-     - top-route-9
+     - release-1.0
 
 The tables below are generated from the routed layout by ``scripts/pin_table.py``, which also writes
 the position of every single pin to ``doc/iso_engine_pins.csv``. The signal pins agree with the
-block's LEF of top-route-9. Positions are for the block placed as drawn (orientation N). With its
-origin on the chip's track grid, at a multiple of 0.48 um in x and 0.42 um in y, every pin lands on
-a chip track.
+block's LEF of release-1.0, as the hand-off set's pin check found (*Tower isolation engine: hand-off
+set*, section Results on release-1.0). Positions are for the block placed as drawn (orientation N).
+With its origin on the chip's track grid, at a multiple of 0.48 um in x and 0.42 um in y, every pin
+lands on a chip track.
 
 .. include:: iso_engine_pins.rst
    :end-before: .. supply pins
@@ -54,8 +56,9 @@ channels of the three west units, and no pin sits beside a tile. ``tower_valid``
 spine between x 895 and 1,437 um.
 
 Several inputs carry a long wire inside the block. Each ``tower_`` pin is wired across the west
-column, about 0.9 mm, to its input buffer at the edge of the spine. The chip's drivers see these
-capacitances:
+column, about 0.9 mm, to its input buffer at the edge of the spine, and four of the ``clk`` scan
+inputs are wired far into the block as well. ``clk`` goes to a buffer next to its pin. The chip's
+drivers see these capacitances:
 
 .. list-table::
    :header-rows: 1
@@ -65,38 +68,45 @@ capacitances:
      - Capacitance (pF)
      - Run
    * - ``tower_data``
-     - 0.054 to 0.311
-     - top-route-9, slow view
+     - 0.1015 to 0.3400
+     - release-1.0, slow view
    * - ``tower_valid``, ``tower_first``
-     - 0.250, 0.205
-     - top-route-9, slow view
+     - 0.2100, 0.1617
+     - release-1.0, slow view
    * - ``clk``
-     - 0.192
-     - top-route-9, slow view
-   * - ``scan_in``
-     - up to 0.228
-     - top-route-9, slow view
+     - 0.0219
+     - release-1.0, slow view
+   * - ``scan_in[6:1]``
+     - 0.0694 to 0.2875
+     - release-1.0, slow view
+   * - ``scan_in[0]``
+     - 0.0078
+     - release-1.0, slow view
    * - ``sc_clk``
-     - 0.029
-     - top-route-9, slow view
-   * - ``rst_n``, ``sc_rst_n``, ``reg_``, ``scan_en``, ``test_mode``
-     - at most 0.021
-     - top-route-9, slow view
+     - 0.0320
+     - release-1.0, slow view
+   * - ``reg_addr``, ``reg_wdata``
+     - 0.0071 to 0.0366
+     - release-1.0, slow view
+   * - ``rst_n``, ``sc_rst_n``, ``reg_req``, ``reg_write``, ``scan_en``, ``test_mode``
+     - at most 0.0100
+     - release-1.0, slow view
 
-The block was signed off with an ``sg13g2_buf_2`` driving every input, the clock pins included, and
+The block's sign-off drives every input with an ``sg13g2_buf_2``, the clock pins included, and puts
 10 fF on every output. A weaker driver, or more load on an output, is not covered by the port
 budgets below. Place the chip's drivers and receivers next to the pins.
 
 Keep-outs
 =========
 
-The layout of top-route-9 routes its signals on Metal2 to Metal5. From top-route-13 on, the block
-also routes signals on TopMetal1 and TopMetal2, between the straps of its supply grid, which covers
-the whole area on both layers. Nothing of the chip may route over the block, on any layer. The LEF
-obstructs Metal1 to TopMetal2 from y = 0 to 2,329.08 um only, which leaves a strip 6.96 um high
-along the north edge open. That strip holds no shapes in top-route-9's GDS, but the chip should put
-a routing blockage over the whole outline, so that no chip wire runs inside it next to the block's
-ring.
+The layout of release-1.0 routes signals on Metal2 to TopMetal2. On TopMetal1 and TopMetal2 the
+signals run between the straps of the supply grid, which covers the whole area on both layers. The
+sign-off's locked limits still allow signals only up to Metal5, so its routing check fails on them
+(see `Known misses`_). Nothing of the chip may route over the block, on any layer. The LEF of
+release-1.0 obstructs Metal1 to TopMetal2 from y = 0 to 2,329.08 um only, which leaves a strip
+6.96 um high along the north edge open. That strip holds no shapes in release-1.0's GDS, but the
+chip should put a routing blockage over the whole outline, so that no chip wire runs inside it next
+to the block's ring.
 
 The margin of about 25 um between the outline and the core holds the power ring and the wires from
 the pins into the core, and no standard-cell rows. The ring starts 5.94 um inside the west edge and
@@ -108,14 +118,16 @@ break rule M1.b), and the sign-off DRC did not run the density rules. The chip's
 check must therefore take in the block's area.
 
 On TopMetal2 the kit's rule TM2.bR asks for 5 um between lines where either is wider than 5 um and
-they run side by side for more than 50 um. The block's own TopMetal2 lines are at most 5.0 um wide,
-and the TopMetal2 spacing check (``make topmetal2-spacing``) finds no violation in top-route-9's
-GDS. A chip line wider than 5 um that runs beside the block's ring or stripes must keep 5 um to
-them.
+they run side by side for more than 50 um. None of the block's own TopMetal2 lines is wider than
+5 um, and the TopMetal2 spacing check (``make topmetal2-spacing``) finds no violation in
+release-1.0's GDS. A chip line wider than 5 um that runs beside the block's ring or stripes must
+keep 5 um to them.
 
 The LEF carries no antenna figures for the pins. The chip's router cannot see the gate behind an
 input pin, so antennas on the chip's nets into the block must be checked with the block's GDS, or
-covered by a diode next to each input pin.
+covered by a diode next to each input pin. In release-1.0 five ``tower_data`` nets (bits 54, 57, 72,
+165 and 284) are over the ratio inside the block already (see `Known misses`_), and any chip wire
+joined to them adds to it.
 
 Power
 =====
@@ -149,24 +161,24 @@ engine*, section Power). The drop of the chip's grid up to the block's pins come
      - Run
    * - ``iso_tile``
      - 2.0%
-     - 0.055% (0.665 mV)
-     - 0.049% (0.582 mV)
-     - tile-route-4, sign-off at the RTL freeze
+     - 0.048% (0.576 mV)
+     - 0.051% (0.608 mV)
+     - release-1.0, the tile's sign-off
    * - ``iso_engine``
      - 1.0%
-     - 0.244% (2.93 mV)
-     - 0.189% (2.26 mV)
-     - top-route-9, sign-off
+     - 0.134% (1.61 mV)
+     - 0.1465% (1.76 mV)
+     - release-1.0, sign-off
    * - Both
      - 3.0%
-     - 0.299%
-     - 0.237%
+     - 0.182%
+     - 0.197%
      - 
 
 Both figures are static. The sign-off takes each level's supply pin shapes as ideal sources (the
-top's 32 ``VDD`` and 33 ``VSS`` shapes on TopMetal2, the tile's Metal5 straps). The drop along the
-chip's connection, and along a stripe from the point where the chip joins it, is therefore not in
-these figures.
+top's 32 ``VDD`` and 33 ``VSS`` shapes on TopMetal2, the tile's 5 ``VDD`` and 6 ``VSS`` straps on
+Metal5). The drop along the chip's connection, and along a stripe from the point where the chip
+joins it, is therefore not in these figures.
 
 .. list-table::
    :header-rows: 1
@@ -176,27 +188,53 @@ these figures.
      - mW
      - Run
    * - Whole block
-     - 74.85
-     - top-route-9, sign-off
-   * - Six tiles, each at the 8.231 mW of its own run
-     - 49.39
-     - top-route-9, sign-off
+     - 72.56
+     - release-1.0, sign-off
+   * - Six tiles, each at the 8.185 mW of its own run
+     - 49.11
+     - release-1.0, sign-off
    * - Twelve SRAMs
      - 6.12
-     - top-route-9, sign-off
+     - release-1.0, sign-off
    * - The top's own cells, clock network included
-     - 19.34
-     - top-route-9, sign-off
+     - 17.33
+     - release-1.0, sign-off
    * - The top's clock network
-     - 11.54
-     - top-route-9, sign-off
+     - 9.66
+     - release-1.0, sign-off
 
-The block's total is about 62 mA at 1.20 V. The sign-off's activity comes from a simulation without
-cell delays, so glitch power is not in it. Idle power is measured only as a share, by our own check
-(``make idle-power``), which gives 8.27% of full load against the limit of 15% for the standard
-cells at the typical corner on top-route-9. That check's full-load figure (103.169 mW of standard
-cells) does not agree with the sign-off's and the two have not been reconciled, so the supply should
-be sized from the sign-off figure above.
+The sign-off's total is an average of about 60 mA at 1.20 V over the whole workload run, idle
+stretch included. Its activity comes from a simulation without cell delays, so glitch power is not
+in it.
+
+Our own check (``make idle-power``) simulates the final netlists of the top and the tiles through
+the same workload and weighs the activity against the flow's extraction of each level. It takes the
+sustained workload as full load and the bench's idle stretch as idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Power by window, typical corner
+     - Full load, 253.7 to 29,070.5 ns (mW)
+     - Idle, 29,184.8 to 44,178.8 ns (mW)
+     - Run
+   * - Standard cells with their clock network, the tiles' included
+     - 98.392
+     - 7.605
+     - release-1.0, ``make idle-power``
+   * - Twelve SRAMs
+     - 19.545
+     - 0.001
+     - release-1.0, ``make idle-power``
+   * - Whole block
+     - 117.922
+     - 7.606
+     - release-1.0, ``make idle-power``
+
+Idle power is 7.73% of full load for the standard cells with their clock network, against the limit
+of 15%, and 7.75% at the slow corner. The chip's supply should be sized from the full load, about
+98 mA at 1.20 V, and not from the sign-off's average.
 
 Clocks
 ======
@@ -212,11 +250,11 @@ Clocks
    * - ``clk``
      - 140 MHz (7.14 ns)
      - 20 MHz (50 ns)
-     - main clock, 755 port registers
+     - main clock, 756 port registers
    * - ``sc_clk``
      - 40 MHz (25 ns)
      - 20 MHz (50 ns)
-     - slow-control clock, asynchronous to ``clk``, 39 port registers
+     - slow-control clock, asynchronous to ``clk``, 40 port registers
 
 ``clk`` and ``sc_clk`` are asynchronous. Every crossing between them is inside the block, through a
 two-flop synchroniser or as held data qualified by one, and no pin path runs from one clock to the
@@ -238,48 +276,51 @@ views leave out).
      - Typical
      - Fast
      - Run
-   * - ``clk``, clock-tree path in the Liberty views, from an ideal edge at the pin, min to max
-     - 2.47 to 3.33
-     - 1.64 to 2.36
-     - 1.17 to 1.79
-     - top-route-9, ``make top-views``
+   * - ``clk``, clock-tree path in the Liberty views, rising edge from an ideal edge at the pin, min
+       to max
+     - 2.32 to 3.64
+     - 1.48 to 2.32
+     - 1.02 to 1.62
+     - release-1.0, ``make top-views``
    * - ``clk``, mean arrival at the port registers, with an ``sg13g2_buf_2`` driving the pin
-     - 4.205
-     - 2.646
-     - 1.770
-     - top-route-9, sign-off
+     - 3.460
+     - 2.206
+     - 1.519
+     - release-1.0, sign-off
    * - ``clk``, port registers furthest from that mean (limit 0.5)
-     - 0.319
-     - 0.248
-     - 0.220
-     - top-route-9, sign-off
-   * - ``clk``, insertion to any flop through the tiles, with the same driver (limit 5.1)
-     - 3.01 to 5.92
+     - 0.533
+     - 0.341
+     - 0.243
+     - release-1.0, sign-off
+   * - ``clk``, insertion to any clock pin, the tiles' flops included, with the same driver (limit
+       5.1)
+     - 2.34 to 3.96
      - 
      - 
-     - top-route-9, ``make flat-timing``
-   * - ``sc_clk``, clock-tree path in the Liberty views
-     - 0.33
-     - 0.21
-     - 0.15
-     - top-route-9, ``make top-views``
+     - release-1.0, ``make flat-timing``
+   * - ``sc_clk``, clock-tree path in the Liberty views, rising edge, min to max
+     - 0.26 to 0.27
+     - 0.17 to 0.18
+     - 0.12 to 0.13
+     - release-1.0, ``make top-views``
    * - ``sc_clk``, mean arrival at the port registers, with the same driver
-     - 0.500
-     - 0.317
-     - 0.211
-     - top-route-9, sign-off
+     - 0.440
+     - 0.282
+     - 0.187
+     - release-1.0, sign-off
    * - ``sc_clk``, port registers furthest from that mean (limit 0.75)
-     - 0.003
-     - 0.002
-     - 0.001
-     - top-route-9, sign-off
+     - 0.005
+     - 0.005
+     - 0.005
+     - release-1.0, sign-off
 
-The views count from an ideal edge at the pin and are written from the nominal extraction. The
-sign-off counts from the input of the driver, which sees the pin's 0.19 pF, and uses the maximum RC
-extraction at the slow corner. The two sets of figures have not been reconciled with each other.
-The insertion delay over 5.1 ns is a known miss (see `Known misses`_).
+The views count from an ideal edge at the pin and are written from the flow's extraction at each
+corner. The sign-off counts from the input of the driver, which sees the pin's 0.022 pF, and uses
+its own extraction, at the maximum RC corner for the slow corner. The two sets of figures have not
+been reconciled with each other. The spread of the ``clk`` port registers at the slow corner is over
+its limit (see `Known misses`_). Flat timing keeps the insertion delay within its limit of 5.1 ns.
 
-Inside the block every path was closed with a clock uncertainty of 0.21 ns for setup and 0.05 ns for
+Inside the block every path is timed with a clock uncertainty of 0.21 ns for setup and 0.05 ns for
 hold, on both clocks, and with 5% on-chip-variation derates on cells and wires. The jitter of the
 clocks delivered to the pins must fit in those margins. The chip times the paths between its own
 flops and the block's ports with its own uncertainty, on top of the block's port-register spread in
@@ -289,8 +330,8 @@ The twelve SRAM macros are clocked early on purpose. Each hangs on its bank's ga
 the tree builder's delay chain, so it sees the clock about 0.7 ns before the row registers that
 write it (*Top from placement towards GDS*, section Early SRAM clocks). This helps the macro read
 path and the macros' input hold (*Tower isolation engine*, section Clocking). The macros are the
-earliest sinks (3.01 ns at the slow corner) and set the least clock-tree path of the views. The chip
-has nothing to do about them.
+earliest sinks (2.34 ns at the slow corner in flat timing) and set the least clock-tree path of the
+views. The chip has nothing to do about them.
 
 Resets
 ======
@@ -337,10 +378,12 @@ free of glitches.
 In test mode (``test_mode`` high) the internal resets come straight from the pins to every flop,
 past the synchronisers. Both pins must then stay high during shift, and a change of ``rst_n`` must
 reach the flops before the next clock edge. The constraints bound that path at 7.14 ns from the pin.
-On top-route-9, whose constraints still counted the pin's delay from the clock at the port
-registers, it missed (see `Known misses`_), and flat timing put it at up to 9.0 ns into the tiles'
-control flops. In test mode ``rst_n`` should therefore change at least 9.0 ns before the next
-edge, which the 50 ns shift period leaves room for.
+On release-1.0 the sign-off meets that bound at the slow corner, with 2.258 ns to spare at the
+tiles' ``rst_n`` pins and 2.423 ns for recovery at the top's flops. Flat timing of release-1.0
+follows the path into the tiles and puts it at 5.80 ns into tile 2's control flops at the slow
+corner, 1.004 ns within the bound once the flops' recovery time is counted. In test mode ``rst_n``
+should therefore change at least 7.14 ns before the next edge, which the 50 ns shift period leaves
+room for.
 
 Port timing
 ===========
@@ -401,43 +444,51 @@ The worst slack at each group of ports in the sign-off run is:
    :header-rows: 1
    :widths: 26 37 37
 
-   * - Ports (top-route-9, sign-off)
+   * - Ports (release-1.0, sign-off)
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - ``tower_`` inputs
-     - -0.818 (``tower_valid`` into bank 0's command gate, 102 endpoints miss)
-     - -0.014 (``tower_data[101]``, 3 endpoints miss)
+     - -0.041 (``tower_valid`` into the clock gates of the framer and of banks 0 and 2, 3
+       endpoints miss)
+     - +0.035 (``tower_data[131]``)
    * - ``cand_`` outputs
-     - +1.352
-     - +0.147
+     - +1.744
+     - +0.302
    * - ``reg_`` inputs
-     - +9.749
-     - +0.136
+     - +9.616
+     - +0.141
    * - ``reg_`` outputs
-     - +11.606
-     - +0.144
+     - +11.099
+     - +0.146
    * - ``scan_in``, function
-     - +1.682
-     - -0.084 (``scan_in[3]``, also in shift)
+     - +2.113
+     - +0.071 (``scan_in[4]``, the same in shift)
    * - ``scan_out``, function
-     - +1.891
-     - +0.176
+     - +1.681
+     - +0.257
    * - ``rst_n``, function
-     - +2.259 (recovery)
+     - +6.661 (recovery)
      - 
    * - ``sc_rst_n``, function
-     - +6.105 (recovery)
+     - +6.662 (recovery)
      - 
    * - ``rst_n``, shift
-     - -0.261 (into the tiles' ``rst_n``), -0.120 (recovery)
+     - +2.258 (into the tiles' ``rst_n``), +2.423 (recovery)
+     - 
+   * - ``sc_rst_n``, shift
+     - +5.429 (recovery)
      - 
 
-These are the block's own figures at the sign-off's RC corners. The Liberty views are written from
-the nominal extraction, and their hold arcs at the tower inputs and the ``clk`` scan inputs are
-optimistic by up to 483 ps at the slow corner and 270 ps at the fast corner (*Tower isolation
-engine: hand-off set*, section Results on top-route-9). A chip timing run with the views therefore
-need not show the hold misses above. Until the views are written from the corners' own extraction,
-the chip must meet the hold of those inputs from this table and not from the views.
+These are the block's own figures at the sign-off's RC corners. The Liberty views of release-1.0 are
+written from each corner's own extraction, but their arcs at the inputs with long wires already hold
+the delay of the ``sg13g2_buf_2`` that the constraints drive each input with, and a chip timer adds
+its own driver's delay again. Against the layout their setup arcs are pessimistic and their hold
+arcs optimistic by the same amount, up to 467 ps at the slow corner and 157 ps at the fast corner.
+This concerns the tower inputs, the ``clk`` scan inputs, ``reg_addr[0]`` and ``reg_wdata[8]``
+(*Tower isolation engine: hand-off set*, section Results on release-1.0). A chip timing run with the
+views can therefore pass a hold check that the block would miss. Until those inputs are buffered at
+the pins, the chip must meet their hold from the budgets and slacks above and not from the slow and
+fast views.
 
 Register port and memory test
 =============================
@@ -463,7 +514,7 @@ requester must wait for ``reg_ack`` and never count cycles.
    * - Write of 1 to BIST_MODE
      - at most 1,296 ns (160 ``clk`` cycles in the ``clk`` domain, 4 ``clk`` and 5 ``sc_clk``
        cycles for the synchronisers), 275 ns the longest seen in the bench
-     - specification, and the bench of top-route-9's sign-off run
+     - specification, and the bench of release-1.0's sign-off run
    * - Write of 0 to BIST_MODE
      - waits for a running command to finish, then 4 ``clk`` cycles and the synchronisers
      - specification
@@ -512,39 +563,39 @@ flop and opens every clock gate.
    * - Chain
      - Clock
      - Flops
-     - Contents (top-route-9 netlists)
+     - Contents (release-1.0 netlists)
    * - 0
      - ``sc_clk``
      - 45
      - every ``sc_clk`` flop
    * - 1
      - ``clk``
-     - 1,934
+     - 1,983
      - top flops, then tile 0's two chains of 719 flops each
    * - 2
      - ``clk``
-     - 2,027
+     - 2,034
      - top flops, then tile 1's two chains
    * - 3
      - ``clk``
-     - 2,109
+     - 2,018
      - top flops, then tile 2's two chains
    * - 4
      - ``clk``
-     - 2,094
+     - 2,016
      - top flops, then tile 3's two chains
    * - 5
      - ``clk``
-     - 1,810
+     - 1,827
      - top flops, then tile 4's two chains
    * - 6
      - ``clk``
-     - 1,851
+     - 1,947
      - top flops, then tile 5's two chains
 
-The seven chains hold 11,870 flops. A full load takes 2,109 shift cycles, 105.5 us at 20 MHz. No
+The seven chains hold 11,870 flops. A full load takes 2,034 shift cycles, 101.7 us at 20 MHz. No
 chain mixes clocks or ends on a synchroniser's first stage. The scan flush (``make scan-flush-top``)
-passes 0s and 1s through every chain of top-route-9's netlists. Only shift is constrained. A capture
+passes 0s and 1s through every chain of release-1.0's netlists. Only shift is constrained. A capture
 mode (``test_mode`` high, ``scan_en`` low) has no constraints of its own and no simulation, so the
 capture clocking is set with the chip's test patterns.
 
@@ -554,18 +605,23 @@ Hand-off set
 The hand-off set holds, for both levels, the GDS (the top's with the tiles and SRAMs merged in), the
 LEF, the Liberty views at the slow, typical and fast corners, the final netlists with and without
 supply pins, the SPEF at the maximum and minimum RC corners and the SDC of the ``func`` and
-``shift`` modes. A manifest gives each file's size, SHA-256, run and source commit.
-``make handoff`` builds the set, and ``make handoff-check`` holds its LEF and Liberty views to the
-layout. Their contents, the RC corners of the SPEF, what each view leaves out and the checks'
-results are described in *Tower isolation engine: hand-off set*. The set of top-route-9 comes from
-the same database as every figure here.
+``shift`` modes. A manifest gives each file's size, SHA-256, run and source commit. ``make handoff``
+builds the set, and ``make handoff-check`` holds its LEF and Liberty views to the layout. Their
+contents, the RC corners of the SPEF, what each view leaves out and the checks' results are
+described in *Tower isolation engine: hand-off set*. The set of release-1.0 was built from commit
+258183f, from the same database as every figure of release-1.0 here, and its manifest gives that run
+and commit for every file of both levels. Its pin checks pass at both levels, and its timing check
+fails on the inputs with long wires (see `Port timing`_, and *Tower isolation engine: hand-off set*,
+section Results on release-1.0).
 
 Known misses
 ============
 
-These are the misses of top-route-9. The sign-off's open checks carry their reasons in the
-project's pending list. The timing ECO that should repair the timing and electrical misses does not
-yet route its repair, so the block is finished without it.
+These are the misses of release-1.0. Its sign-off fails the routing, antenna and DRC checks and
+leaves the slack, clock and electrical checks open, besides the record of a signed-off run. The open
+checks carry their reasons in the project's pending list. The timing ECO that should repair the
+timing and electrical misses has not yet finished on a routed top, so the block is finished without
+it.
 
 .. list-table::
    :header-rows: 1
@@ -575,51 +631,60 @@ yet route its repair, so the block is finished without it.
      - Miss
      - Run
    * - Setup, slow corner
-     - -1.657 ns, 359 endpoints, TNS -110.6 ns. Of them, 227 are merge paths whose wires the router
-       detoured (worst -1.657 ns), 102 run from ``tower_valid`` into the bank command registers,
-       the framer and the sequencer (worst -0.818 ns), and 30 run from the BIST sequencer to the
-       SRAMs' BIST pins (worst -1.169 ns). Typical +0.931 ns, fast +1.904 ns.
-     - top-route-9, sign-off
-   * - Hold, fast corner
-     - -0.084 ns, 14 endpoints, at ``scan_in[3]``, at three ``tower_data`` inputs and on ten scan
-       paths inside the block
-     - top-route-9, sign-off
-   * - Shift
-     - setup -0.261 ns from ``rst_n`` to the tiles' ``rst_n`` and recovery -0.120 ns to 56 flops,
-       through the reset bypass, against the 7.14 ns bound
-     - top-route-9, sign-off
-   * - Flat timing
-     - setup -1.66 ns (function) and -1.86 ns (shift, ``rst_n`` into the tiles' control flops),
-       hold -0.016 ns (slow) and -0.069 ns (fast), one OR gate without parasitics that only the ECO
-       removes
-     - top-route-9, ``make flat-timing``
+     - -2.143 ns, 122 endpoints, TNS -51.24 ns. Of them, 84 are merge paths (worst -2.143 ns), 33
+       run from the BIST sequencer to the SRAMs' BIST pins and the banks' fail flags (worst
+       -1.390 ns), 3 run from ``tower_valid`` into the clock gates of the framer and of banks 0 and
+       2 (worst -0.041 ns), and 2 run from tile 1's outputs into the merge (worst -0.609 ns).
+       Typical +1.452 ns, fast +2.287 ns.
+     - release-1.0, sign-off
+   * - Clock spread
+     - ``clk`` port registers up to 0.533 ns from the mean arrival at the slow corner, against
+       0.5 ns, 10 of 756. The worst is a register of the merge's final list, which sees the clock
+       early.
+     - release-1.0, sign-off
    * - Slew and capacitance
-     - 266 slew misses at the slow corner (worst 6.42 ns against 2.507 ns) and 159 capacitance
-       misses (worst 824.5 fF against 300 fF) on long detoured nets. One slew miss at the fast
-       corner, on an SRAM data pin (0.458 ns against 0.38 ns).
-     - top-route-9, sign-off
-   * - Clock slew
-     - 159.3 ps against 150 ps at the typical corner on 8 of 3,242 clock pins (bank 4's command
-       register)
-     - top-route-9, sign-off
-   * - Clock insertion delay
-     - up to 5.92 ns against 5.1 ns at flops inside the tiles, because each tile's clock gate drives
-       the wire to the tile's clock pin unbuffered
-     - top-route-9, ``make flat-timing``
-   * - Idle power
-     - 8.27% against 15% passes, but the run fails on the same OR gate without parasitics
-     - top-route-9, ``make idle-power``
+     - 249 slew misses at the slow corner (worst 4.883 ns against 2.507 ns) and 118 capacitance
+       misses (worst 713.2 fF against 300 fF, at a row register of the framer), 46 and 63 at the
+       typical corner. At the fast corner 3 slew misses on SRAM data pins (worst 0.506 ns against
+       0.38 ns) and 30 capacitance misses (worst 564.2 fF). The shift mode has the same.
+     - release-1.0, sign-off
+   * - Antenna
+     - 235 nets (263 gate pins) over the ratio of 200, worst 1,886.51 on ``tower_data[54]`` on
+       Metal3. The tiles' inputs are not checked, since the tile's LEF has no antenna figures.
+     - release-1.0, sign-off
+   * - DRC
+     - One TopMetal1 spacing violation (TM1.b, 1.64 um) at (892.94, 368.34) um, which the
+       sign-off's router check finds too
+     - release-1.0, sign-off
+   * - Routing layers
+     - 799 nets route on TopMetal1 or TopMetal2, where the sign-off's locked limits allow signals up
+       to Metal5
+     - release-1.0, sign-off
+   * - Strict antenna
+     - Our own deck finds 614 gates over the metal ratio of 200 in the top's GDS (worst 1,891.3) and
+       2 in the tile's GDS (worst 201.1)
+     - release-1.0, ``make strict-antenna``
+   * - Flat timing
+     - Setup -2.143 ns at 119 endpoints (function, slow corner). Hold -0.008 ns at the fast corner
+       from ``tower_data[131]`` and ``tower_data[145]`` into the framer's row registers, in both
+       modes. Shift setup passes, with 1.004 ns to spare from ``rst_n`` into the tiles' control
+       flops.
+     - release-1.0, ``make flat-timing``
 
-The ``tower_`` setup and hold misses and the ``scan_in[3]`` hold miss lie at the chip's boundary.
-Until they are repaired, the chip must deliver ``tower_valid`` at most 2.08 ns after the clock at the
-port registers at the slow corner, in place of 2.9 ns. At the fast corner it must hold
-``tower_data`` for 0.014 ns and ``scan_in[3]`` for 0.084 ns past the edge, in place of 0. The
-memory test at 140 MHz is not covered at the slow corner.
+In the sign-off, hold passes at every corner (+0.035 ns at the fast corner) and the shift mode meets
+its timing. The flow's own final report of release-1.0 gave setup -1.55 ns (TNS -17.2 ns) and hold
++0.034 ns on its own extraction, and the table keeps to the sign-off's figures.
+
+The ``tower_valid`` setup miss and the flat hold misses lie at the chip's boundary. Until they are
+repaired, the chip must deliver ``tower_valid`` at most 2.859 ns after the clock at the port
+registers at the slow corner, in place of 2.9 ns. At the fast corner it must hold ``tower_data`` for
+0.008 ns past the edge, in place of 0, although the sign-off, which times the tiles by their views,
+gives +0.035 ns on the same path. The memory test at 140 MHz is not covered at the slow corner.
 
 Not measured
 ============
 
-* Dynamic drop, supply current peaks and power at the slow and fast corners.
+* Dynamic drop, supply current peaks and power at the fast corner.
 * Metal density inside the outline (the GDS has no metal fill).
 * Antennas on chip nets into the block's inputs.
 * Capture in scan test.

@@ -122,8 +122,9 @@ The top's sign-off lines::
    * - drc
      - the same TopMetal1 marker (TM1.b, 1.64 um)
    * - antenna
-     - 235 nets over the ratio (``best_iso[12]`` at ``unit_buffer_2266/A``: 324.7 on Metal3,
-       limit 200), unrepaired after detailed routing from commit 258183f
+     - 235 nets (263 gate pins) over the ratio, the worst ``tower_data[54]`` at a hold buffer's
+       input with a cumulative 1,886.5 on Metal3 against 200, unrepaired after detailed routing
+       from commit 258183f
    * - slack
      - setup -2.143 ns (func, slow) from ``u_merge/pair_45[36]`` to
        ``u_merge/behind_01_45[17]``, 122 of 9,124 endpoints, 51.2 ns in all. The register's
