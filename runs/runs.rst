@@ -358,3 +358,14 @@ that measures them.
      - 0 router violations; 1 DRC marker (TM1.b)
      - 583,420
      - release.rst, top_closure.rst
+   * - top-route-17
+     - iso_engine
+     - from synthesis at commit a16632b, signals on Metal2 to Metal5 again; first global route
+       only at this record
+     - placed -0.04, built tree -0.08; -9.38 at the first full route
+     - -316.9
+     - -2.13 (first full route)
+     - none (35.8% of the derated tracks)
+     -
+     -
+     - top_closure.rst
