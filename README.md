@@ -15,7 +15,7 @@ targets, each with its row in `signoff/pending`:
 
 | Target | release-1.0 | Cause |
 |---|---|---|
-| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5 |
+| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5, where the first global route reads -9.38 ns (top-route-17) |
 | Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
 | Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
@@ -142,8 +142,8 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
 `runs/top_closure.rst`:
 - the top's routing layers. From top-route-13 to release-1.0 the flow routed signals on TopMetal1
   and TopMetal2, which the specification keeps for the grid. Commit c7dccbf returns the top to
-  Metal2 to Metal5, on which top-route-12 had ended its first global route at -7.55 ns, so the
-  top's timing has to be closed again within those layers;
+  Metal2 to Metal5, on which the first global route reads -9.38 ns (top-route-17; top-route-12:
+  -7.55 ns), so the top's timing has to be closed again within those layers;
 - the top's timing after routing (release-1.0: -2.143 ns). The repairs at global route now work
   on full routes, and the last diodes and the last full route have sessions of their own, since
   a full route in the session that placed the diodes read -1.66 ns where a new session read
