@@ -146,11 +146,13 @@ Static IR drop was 0.147% (1.76 mV, limit 1.0%), the clock's mean arrival at the
 registers 3.460 ns at the slow corner, and the power over the whole workload run 72.56 mW at the
 typical corner (55.23 mW of it in the tiles and SRAMs, 9.66 mW in the top's clock network).
 
-The tile's rows of ``runs/signoff.csv`` were written by a second sign-off
-run on release-1.0's tile with ``--record`` (same commit and build folder,
-its own output folder, six threads), which gave the same figures and
+The rows of ``runs/signoff.csv`` were written by a second sign-off run of
+each level on release-1.0's layouts with ``--record`` (same commit and build
+folder, output folders of their own). The tile's gave the same figures and
 SIGNOFF PASS (28 checks; the record check is not applicable when it
-writes).
+writes). The top's gave the same figures and the same failed and open
+checks, and its record check failed only on the pending row for the
+missing figures, which it asked to remove and which is gone since.
 
 The run ended at 14:14 with ``10 passed, 3 failed`` (top-signoff, strict-antenna and
 flat-timing). The second part took 3 h 34 min, and the steps on the critical path of both parts,
