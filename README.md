@@ -53,8 +53,8 @@ sign-off run). The outline figures for the floorplan are:
 | Tile outline | 1:2, 58% starting utilization, pins on one long edge | 869.76 x 434.70 um, 58.01%, all pins south | tile-place-1 |
 | Tile timing, routed | setup at slow, hold at fast, 5% OCV | setup +0.182 ns, hold +0.031 ns | tile-route-5, release-1.0 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | tile-route-5, release-1.0 |
-| Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.30 ns with the sign-off's clk driver | tile-route-5 |
-| Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5 |
+| Tile clock insertion (its share of 5.1 ns: 1.5 ns) | at most 1.5 ns | 1.30 ns with the sign-off's clk driver | tile-route-5, release-1.0 sign-off |
+| Tile static IR drop (its share of 3%: 2.0%) | at most 2.0% | 0.051% | tile-route-5, release-1.0 sign-off |
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
@@ -62,8 +62,8 @@ sign-off run). The outline figures for the floorplan are:
 | Top routing layers | Metal1 to Metal5 for signals | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | release-1.0, sign-off |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.143 ns (TNS -51.2 ns, 122 endpoints), typical +1.452 ns, fast +2.287 ns; hold +0.035 ns (fast), +0.233 ns (slow); shift: setup +2.258 ns, hold +0.035 ns | release-1.0, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
-| Top timing at global route, sign-off's RC corners | | end of the stage: -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns | release-1.0, top-route-16 |
-| Top global-route overflow | none | none (36.0% of the derated tracks in use) | top-route-11 |
+| Top timing at global route, sign-off's RC corners | | with signals on the top metals, end of the stage -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns. On Metal2 to Metal5, the first full route -9.38 ns (TNS -316.9 ns) | release-1.0, top-route-16, top-route-17 |
+| Top global-route overflow | none | none: 29.7% of the derated tracks at the first full route with the top metals, 35.8% on Metal2 to Metal5 | release-1.0, top-route-17 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 2.34 to 3.96 ns at the slow corner (SRAM clock pins earliest) | release-1.0, `make flat-timing` |
 | Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
