@@ -55,8 +55,8 @@ Each item has its row in the project's pending list and its record in the run re
      - Next step
    * - Routing layers of the top
      - 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker (routing and DRC checks)
-     - signals on Metal2 to Metal5 again (commit c7dccbf), where the first global route reads
-       -9.38 ns, so the floorplan must give the long nets room in the channels and the spine
+     - signals on Metal2 to Metal5 again (commit c7dccbf), where global route reads -9.38 ns
+       before the electrical repair and -0.47 ns after it
    * - Setup, slow corner
      - -2.143 ns, 122 endpoints, in the merge
      - the global route with full routes before each repair and sessions of their own (commit

@@ -360,9 +360,10 @@ that measures them.
      - release.rst, top_closure.rst
    * - top-route-17
      - iso_engine
-     - from synthesis at commit a16632b, signals on Metal2 to Metal5 again; first global route
-       only at this record
-     - placed -0.04, built tree -0.08; -9.38 at the first full route
+     - from synthesis at commit a16632b, signals on Metal2 to Metal5 again; in the repair session
+       of global route at this record
+     - placed -0.04, built tree -0.08; -9.38 at the first full route, -0.47 (TNS -10.1) on the
+       new session's full route after the electrical repair and the first diodes
      - -316.9
      - -2.13 (first full route)
      - none (35.8% of the derated tracks)

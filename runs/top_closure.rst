@@ -883,8 +883,9 @@ top-route-17 then built the top again from synthesis with signals on Metal2
 to Metal5 (commit c7dccbf). Placement and the built tree are as before
 (-0.04 and -0.08 ns, hold +0.05 ns), and the first full route ended without
 overflow, at 35.8% of the derated tracks, but at -9.38 ns (TNS -316.9 ns,
-hold -2.13 ns), as top-route-12's -7.55 ns did on the same layers. Without
-the top metals the tiles and the SRAM rows leave the long nets only the
-channels and the spine, so the floorplan has to give them the room that the
-top metals gave, and the timing closure starts again from there.
+hold -2.13 ns), as top-route-12's -7.55 ns did on the same layers. That
+route comes before the electrical repair, whose buffers break the long
+nets: the repair session's first full route, in a new session after the
+repair and the first diodes, gave -0.47 ns (TNS -10.1 ns). The run was in
+its timing repair when this record was written.
 

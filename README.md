@@ -15,7 +15,7 @@ targets, each with its row in `signoff/pending`:
 
 | Target | release-1.0 | Cause |
 |---|---|---|
-| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5, where the first global route reads -9.38 ns (top-route-17) |
+| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5, where global route reads -9.38 ns before the electrical repair and -0.47 ns after it (top-route-17) |
 | Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
 | Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
@@ -62,7 +62,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top routing layers | Metal1 to Metal5 for signals | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | release-1.0, sign-off |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.143 ns (TNS -51.2 ns, 122 endpoints), typical +1.452 ns, fast +2.287 ns; hold +0.035 ns (fast), +0.233 ns (slow); shift: setup +2.258 ns, hold +0.035 ns | release-1.0, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
-| Top timing at global route, sign-off's RC corners | | with signals on the top metals, end of the stage -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns. On Metal2 to Metal5, the first full route -9.38 ns (TNS -316.9 ns) | release-1.0, top-route-16, top-route-17 |
+| Top timing at global route, sign-off's RC corners | | with signals on the top metals, end of the stage -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns. On Metal2 to Metal5, the first full route -9.38 ns (TNS -316.9 ns), and -0.47 ns (TNS -10.1 ns) after the electrical repair | release-1.0, top-route-16, top-route-17 |
 | Top global-route overflow | none | none: 29.7% of the derated tracks at the first full route with the top metals, 35.8% on Metal2 to Metal5 | release-1.0, top-route-17 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 2.34 to 3.96 ns at the slow corner (SRAM clock pins earliest) | release-1.0, `make flat-timing` |
 | Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
@@ -142,8 +142,9 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
 `runs/top_closure.rst`:
 - the top's routing layers. From top-route-13 to release-1.0 the flow routed signals on TopMetal1
   and TopMetal2, which the specification keeps for the grid. Commit c7dccbf returns the top to
-  Metal2 to Metal5, on which the first global route reads -9.38 ns (top-route-17; top-route-12:
-  -7.55 ns), so the top's timing has to be closed again within those layers;
+  Metal2 to Metal5, on which global route reads -9.38 ns before the electrical repair and
+  -0.47 ns after it, in a new session (top-route-17), so the top's timing has to be closed again
+  within those layers;
 - the top's timing after routing (release-1.0: -2.143 ns). The repairs at global route now work
   on full routes, and the last diodes and the last full route have sessions of their own, since
   a full route in the session that placed the diodes read -1.66 ns where a new session read
