@@ -19,10 +19,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Repair on the built tree
 # The tree builder delays the SRAMs' clock pins to the flops' arrival;
 # cts_sram_early.tcl takes those delay chains out, so that the macros are
-# clocked early, as planned. The port delays count from the mean clock
-# arrival at the port registers, which exists only once the tree is built,
-# so cts_repair.tcl then reads the SDC again before it repairs setup and
-# hold at both corners.
+# clocked early, as planned. cts_port_skew.tcl then puts a delay cell before
+# each group of port registers that the small gated trees clock more than
+# 0.2 ns ahead of the mean clock arrival. The port delays count from that
+# mean, which exists only once the tree is built, so cts_repair.tcl then
+# reads the SDC again before it repairs setup and hold at both corners.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/iso_engine.sdc

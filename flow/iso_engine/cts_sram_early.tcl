@@ -1,4 +1,4 @@
-# Early SRAM clock pins, then the common repair, sourced as POST_CTS_TCL
+# Early SRAM clock pins, late port registers, then the common repair, sourced as POST_CTS_TCL
 #
 # The plan clocks the macros about 0.4 ns ahead of the flops around them,
 # which gives the read path time and covers the macros' large input hold
@@ -74,6 +74,9 @@ puts "SRAM clock: $removed delay buffers removed before $macros macros"
 # With each bank's clock gate and its buffer at the centre of the bank's
 # loads, the tree hung no chain before the macros (top-route-11): the
 # arrivals below show where they stand.
+
+# Late clocks for early port registers
+source $::env(TOP_FLOW)/cts_port_skew.tcl
 
 source $::env(COMMON_FLOW)/cts_repair.tcl
 

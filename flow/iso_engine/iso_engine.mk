@@ -30,7 +30,7 @@ TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl) \
   $(ROOT)/flow/common/rebuffer_chains.tcl
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chains.tcl) \
-  $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_clock_gates.tcl)
+  $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_port_skew.tcl cts_clock_gates.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
