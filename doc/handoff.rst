@@ -99,16 +99,16 @@ Abstract
    top.
 
 Timing views
-   They are written from the nominal extraction at every corner, without derates or clock
-   uncertainty. Input arcs are scalar setup and hold constraints. They were computed with the
-   ``sg13g2_buf_2`` driver that the block's constraints put on every input, and do not change with
-   the slew at the pin. Each output has one clock-to-output arc against load, which serves for the
-   earliest arrival as well. The clock pins carry the insertion delay as clock tree arcs. OpenSTA
-   takes them off the data arcs and adds them back only on a propagated clock, so with an ideal
-   clock at the block's pin every arc comes out short by the insertion delay. At the top,
-   ``test_mode`` has no arc, ``scan_en`` has hold arcs only, and the resets have setup arcs only,
-   because the flow's constraints time these ports with exceptions. Paths between ``clk`` and
-   ``sc_clk`` stay inside the block and are not in the views.
+   Each is written from the SPEF of its own RC corner, without derates or clock uncertainty. Input
+   arcs are scalar setup and hold constraints, timed from the pin with an ideal edge, and do not
+   change with the slew at the pin. They hold no driver delay, because the views are written from a
+   copy of the final constraints without ``set_driving_cell``. Each output has one clock-to-output
+   arc against load, which serves for the earliest arrival as well. The clock pins carry the
+   insertion delay as clock tree arcs. OpenSTA takes them off the data arcs and adds them back only
+   on a propagated clock, so with an ideal clock at the block's pin every arc comes out short by the
+   insertion delay. At the top, ``test_mode`` has no arc, ``scan_en`` has hold arcs only, and the
+   resets have setup arcs only, because the flow's constraints time these ports with exceptions.
+   Paths between ``clk`` and ``sc_clk`` stay inside the block and are not in the views.
 
 Netlists
    Fill cells are left out. Antenna diodes stay in, because the SPEF names them. In the netlist with
@@ -210,9 +210,96 @@ fails on three of the four views and is kept as a listed miss.
 Every miss is an input with a long wire inside the block: the tower bus and ``tower_valid`` and
 ``tower_first``, the ``clk`` scan inputs and ``reg_addr[0]`` and ``reg_wdata[8]`` at the top, and
 ``row_first``, ``row_valid`` and ``rst_n`` at the tile. Setup is pessimistic and hold optimistic by
-the same amount. Their arcs already hold the delay of the ``sg13g2_buf_2`` that the constraints
-drive each input with, into the port's wire of about 0.2 pF, and a chip timer adds its own
-driver's delay again. The clock-to-output arcs, which missed by up to 258 ps on top-route-9's
-views written from the nominal extraction, no longer miss now that each view is written from its
-own corner's SPEF. Until the inputs are buffered at the pins, the chip must not take the hold of the
-tower and scan inputs from the slow and fast views.
+the same amount. ``write_timing_model`` starts each input arc at the port's driving cell, so
+release-1.0's arcs hold the delay of the ``sg13g2_buf_2`` from the constraints into the port's wire
+of about 0.2 pF (0.48 ns at ``tower_data[287]`` at slow). A chip timer puts its own driver in front
+of the pin and counts that delay a second time. The clock-to-output arcs, which missed by up to
+258 ps on top-route-9's views written from the nominal extraction, no longer miss now that each
+view is written from its own corner's SPEF.
+
+Views without the driving cell
+-----------------------------
+
+The views are now written from a copy of the final constraints without ``set_driving_cell``, since
+OpenSTA has no command that removes a driving cell once it is read. We wrote the slow and fast
+views of both levels again from release-1.0's final databases and SPEF, with no layout rebuilt,
+and ran the timing check on them. The top was checked with the tile views that it was built with.
+The figures below come from that test on release-1.0's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 12 52
+
+   * - Level, corner
+     - Arcs
+     - Misses, release-1.0 views
+     - Misses, rewritten views
+     - Largest difference, rewritten views against layout
+   * - top, slow
+     - 140
+     - 34
+     - 30
+     - ``tower_data[287]`` setup 193 ps optimistic and hold 193 ps pessimistic
+   * - top, fast
+     - 140
+     - 28
+     - 0
+     - ``tower_data[0]`` 30 ps
+   * - tile, slow
+     - 122
+     - 20
+     - 14
+     - ``row_first`` setup 70 ps optimistic and hold 69 ps pessimistic
+   * - tile, fast
+     - 122
+     - 0
+     - 0
+     - ``row_first`` 15 ps
+
+The check compares like for like and is unchanged. Both of its runs drive each input from an
+``sg13g2_buf_2``. In the layout run the buffer drives the port's wire from the SPEF. In the view run
+it drives the view's pin capacitance (0.21 pF at ``tower_valid``), as a chip timer would, and the
+arcs start at the pin.
+
+What is left at slow comes from the edge, not the delay. The buffer's edge at a pin with 0.21 pF
+takes 0.67 ns at slow and slows the first gate behind the wire. At ``tower_data[287]`` the hold
+buffer there (``sg13g2_dlygate4sd3_1``) takes 1.42 ns after that edge and 1.24 ns after an ideal
+one. A scalar arc cannot follow the edge, so on these inputs the slow views are now optimistic in
+setup and pessimistic in hold. The fast views pass at both levels.
+
+The check samples three bits of each bus, and the worst bits lie outside the sample. We also timed
+every input that the check would time (319 at the top, 149 at the tile).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Level, corner
+     - Arcs
+     - Release-1.0 views, misses and largest
+     - Rewritten views, misses and largest
+   * - top, slow
+     - 1276
+     - 1198, ``tower_data[24]`` 749 ps
+     - 1190, ``tower_data[175]`` 215 ps
+   * - top, fast
+     - 1276
+     - not timed
+     - 0, ``tower_data[178]`` 44 ps
+   * - tile, slow
+     - 594
+     - 142, ``row_data[37]`` 127 ps
+     - 74, ``row_data[37]`` 78 ps
+   * - tile, fast
+     - 594
+     - not timed
+     - 0, ``row_data[37]`` 17 ps
+
+Rewritten this way, the tile's views change in their input constraints only, by up to 205 ps at
+slow and 60 ps at fast (``row_data[37]``). The top reads these views, so its setup into the tiles
+gains and its hold loses by up to as much. With the flow's final constraints, the top's worst hold
+slack at a tile input goes from 249 ps to 241 ps at fast and from 730 ps to 705 ps at slow. The
+typical views, the sign-off modes and a top rebuilt on the new tile views were not checked.
+
+Until the inputs are buffered at the pins, the chip must keep 215 ps of setup margin on the top's
+inputs at slow, for drivers at least as strong as ``sg13g2_buf_2``.

@@ -6,7 +6,22 @@
 # gave its clk outputs 130 to 260 ps too early.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# Final SDC without its driving cells
+# The views load a copy of the SDC without set_driving_cell, because
+# write_timing_model puts the driving cell's delay into every input arc and a
+# chip timer adds its own driver again. OpenSTA cannot remove a driving cell
+# once read.
+set final_sdc [open $::env(RESULTS_DIR)/6_final.sdc]
+set view_sdc [open $::env(RESULTS_DIR)/6_final_views.sdc w]
+foreach line [split [read -nonewline $final_sdc] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $view_sdc $line
+  }
+}
+close $final_sdc
+close $view_sdc
+load_design 6_final.odb 6_final_views.sdc
 
 set corner $::env(CORNERS)
 read_spef $::env(VIEW_SPEF)
