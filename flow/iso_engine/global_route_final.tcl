@@ -12,6 +12,16 @@ source $::env(TOP_FLOW)/groute_full.tcl
 # first run ended at -0.31 ns (top-route-16).
 route_all $::env(REPORTS_DIR)/congestion_final.rpt "after the last antenna diodes, routed in full"
 report_check_types -max_slew -max_capacitance -violators
+
+# Electrical repair on this route
+# Each full route lays the long nets out again, and the ones from the framer
+# and the unit buffers to the SRAM rows and the tiles came out of top-route-16's
+# last route at up to 5.3 ns of slew (limit 2.51 ns, 227 pins), after the
+# repair session had mended them on its own route.
+repair_design_helper
+detailed_placement
+route_all $::env(REPORTS_DIR)/congestion_final_repaired.rpt "after the last electrical repair, routed in full"
+report_check_types -max_slew -max_capacitance -violators
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_routed.log
 
 # Diodes on the route that detailed routing follows
