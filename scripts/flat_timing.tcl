@@ -138,9 +138,40 @@ set period [setting FLAT_CLOCK_PERIOD]
 if {$period ne ""} {
   set clk_period $period
 }
+
+# The SDC counts the port budgets from the mean clock arrival at the level's
+# own registers, and the sign-off leaves the tiles and SRAMs out of that mean
+# as macros. Their clock pins are held at 0 while the SDC is read. Linked flat,
+# the tiles' flops pulled the mean 45 ps earlier at the fast corner on
+# release-1.0 and moved the input budgets onto a tile flop's clock.
+set macro_clocks {}
+foreach tile $tiles {
+  set pin [get_pins -quiet $tile/clk]
+  if {$pin eq ""} {
+    problem "$tile has no clk pin to hold while the SDC is read"
+  }
+  lappend macro_clocks {*}$pin
+}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [[$pin instance] liberty_cell] is_memory]} {
+    lappend macro_clocks $pin
+  }
+}
+if {[llength $macro_clocks]} {
+  set_case_analysis 0 $macro_clocks
+}
 foreach file [setting FLAT_SDC] {
   source $file
 }
+if {[llength $macro_clocks]} {
+  unset_case_analysis $macro_clocks
+}
+
+# Reference registers of the port budgets
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  figure port_reference [string map {, " "} $key]
+}
+
 set_cmd_units -time ns -capacitance fF -resistance kohm
 if {$period ne "" && abs([get_property [get_clocks clk] period] - $period) > 1e-6} {
   problem "the SDC kept clk at [get_property [get_clocks clk] period] ns against the asked $period ns"
