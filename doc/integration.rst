@@ -665,21 +665,21 @@ it.
        2 in the tile's GDS (worst 201.1)
      - release-1.0, ``make strict-antenna``
    * - Flat timing
-     - Setup -2.143 ns at 119 endpoints (function, slow corner). Hold -0.008 ns at the fast corner
-       from ``tower_data[131]`` and ``tower_data[145]`` into the framer's row registers, in both
-       modes. Shift setup passes, with 1.004 ns to spare from ``rst_n`` into the tiles' control
-       flops.
+     - Setup -2.143 ns at 119 endpoints (function, slow corner). Shift setup passes, with 1.004 ns
+       to spare from ``rst_n`` into the tiles' control flops. The release's run read hold -0.008 ns
+       at the fast corner from ``tower_data[131]`` into the framer, because it counted the input
+       budgets from a tile flop. Counted as in sign-off (commit db6deda), the same files give
+       +0.035 ns.
      - release-1.0, ``make flat-timing``
 
 In the sign-off, hold passes at every corner (+0.035 ns at the fast corner) and the shift mode meets
 its timing. The flow's own final report of release-1.0 gave setup -1.55 ns (TNS -17.2 ns) and hold
 +0.034 ns on its own extraction, and the table keeps to the sign-off's figures.
 
-The ``tower_valid`` setup miss and the flat hold misses lie at the chip's boundary. Until they are
-repaired, the chip must deliver ``tower_valid`` at most 2.859 ns after the clock at the port
-registers at the slow corner, in place of 2.9 ns. At the fast corner it must hold ``tower_data`` for
-0.008 ns past the edge, in place of 0, although the sign-off, which times the tiles by their views,
-gives +0.035 ns on the same path. The memory test at 140 MHz is not covered at the slow corner.
+The ``tower_valid`` setup miss lies at the chip's boundary. Until it is repaired, the chip must
+deliver ``tower_valid`` at most 2.859 ns after the clock at the port registers at the slow corner, in
+place of 2.9 ns. Hold at ``tower_data`` has 0.035 ns to spare at the fast corner, so the chip's hold
+budget of 0 ns stands. The memory test at 140 MHz is not covered at the slow corner.
 
 Not measured
 ============

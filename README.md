@@ -19,8 +19,8 @@ targets, each with its row in `signoff/pending`:
 | Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
 | Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
-| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten of the 756 port registers clocked early, the worst a merge output register (2.928 ns against a mean of 3.460 ns) |
-| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing -0.008 ns on two tower inputs at the fast corner | not yet traced |
+| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten of the 756 port registers clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` (2.928 ns against a mean of 3.460 ns) and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
+| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
 | Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
