@@ -370,3 +370,14 @@ that measures them.
      -
      -
      - top_closure.rst
+   * - flat-recheck-1
+     - both, flat
+     - ``make flat-timing`` at commit db6deda on release-1.0's sign-off netlists and SPEF, input
+       budgets counted from the same reference register as sign-off
+     - -2.143 (122 endpoints)
+     -
+     - +0.035 (fast)
+     -
+     -
+     -
+     - top_closure.rst

@@ -889,3 +889,108 @@ nets: the repair session's first full route, in a new session after the
 repair and the first diodes, gave -0.47 ns (TNS -10.1 ns). The run was in
 its timing repair when this record was written.
 
+
+Port registers clocked early
+----------------------------
+
+Sign-off holds every register on a port path within 0.5 ns of the mean
+clock arrival of the ``clk`` flops (3,197 of them at the top, macros left
+out). release-1.0 missed by 33 ps:
+
+.. code-block:: text
+
+   fail   port_skew/func/slow_1p08V_125C/clk: 0.53268 ns (at most 0.5),
+          u_merge/final_list[160]$_DFF_P_/CLK at 2.928, mean 3.46; 10 of 756 port registers over
+
+``u_merge/final_list[160]`` is no output register. It counts as a port
+register because it heads scan chain 5 (``scan_in[5]`` to its SCD pin). The
+other early ones are the bank command flops. The tree builder balances each
+gated clock net on its own, so the small trees under a clock gate end ahead
+of the large ones beside them. On top-route-17's built tree at the slow
+corner, the mean arrival under ``u_merge/u_gate_compare`` (108 flops) and
+``u_gate_final`` (192) was 3.13 and 3.15 ns, under the bank command gates
+(9 flops each) 3.34 to 3.57 ns, and under the pair, capture, framer and read
+gates 3.67 to 3.89 ns, against a mean of 3.72 ns. The same registers were
+already early on release-1.0's built tree, and routing moved them by up to
+0.14 ns more.
+
+From commit 097949e, ``cts_port_skew.tcl`` runs on the built tree before the
+timing repair. On each leaf net, the port registers that arrive more than
+0.2 ns before the mean get a delay cell of their own (``sg13g2_dlygate4sd1_1``
+to ``sd3_1``, the smallest that serves). Applied alone to a copy of
+top-route-17's ``4_cts.odb`` with estimated parasitics, one corner loaded at
+a time, it inserted nine cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Worst port register, before
+     - After
+   * - slow
+     - 3.724 ns
+     - -0.580 ns (``final_list[164]``)
+     - +0.278 ns (``entry[105]``, late side)
+   * - typical
+     - 2.469 ns
+     - -0.372 ns
+     - +0.257 ns
+   * - fast
+     - 1.767 ns
+     - -0.268 ns
+     - +0.232 ns
+
+The touched registers' worst setup slack at slow went from +0.004 to
++0.308 ns into them and from +3.801 to +3.473 ns out of them, and hold at
+fast from +0.208 to +0.183 ns into them. The worst clock-pin slew at typical
+among them is 113 ps (limit 150 ps). The full clock-tree stage with the step,
+the shift mode (limit 1.5 ns) and a routed result were not yet run at this
+record.
+
+Flat hold at the tower inputs
+-----------------------------
+
+release-1.0's flat timing read hold -0.0078 ns at the fast corner from
+``tower_data[131]`` and ``tower_data[145]`` into the framer, where sign-off
+read +0.035 ns. Both time the same layout with the same extraction, Liberty,
+derates and driving cells. They differ only in the register that the input
+budgets count from: the constraints take the register nearest the mean
+clock arrival of the level's registers, macros left out. Sign-off reads the
+top with the tiles and SRAMs as macros (mean 1.519 ns at fast over 3,197
+sinks, reference ``u_merge/entry[32]``). Flat timing links the tiles as
+netlists, so their 8,628 flops entered the mean (1.474 ns over 11,837 sinks)
+and a tile flop became the reference, with an early arrival 43 ps before
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tower_data[131]`` to ``u_framer/row_lower[131]``, func, fast
+     - Flat, release-1.0
+     - Sign-off
+     - Flat, commit db6deda
+   * - reference clock arrival
+     - 1.4005 ns
+     - 1.4434 ns
+     - 1.4434 ns
+   * - data arrival
+     - 1.6396 ns
+     - 1.6825 ns
+     - 1.6825 ns
+   * - capture clock
+     - 1.7016 ns
+     - 1.7016 ns
+     - 1.7016 ns
+   * - slack
+     - -0.0078 ns
+     - +0.0351 ns
+     - +0.0351 ns
+
+From commit db6deda flat timing holds the tiles' and SRAMs' clock pins at 0
+while it reads the mode constraints, so the budgets count from the same
+reference as sign-off's. Run flat-recheck-1 ran the check at that commit on
+release-1.0's sign-off netlists and SPEF (3 threads): hold at the fast corner
++0.0351 ns in both modes, setup at the slow corner -2.1429 ns on 122
+endpoints, as in sign-off. The check's bad-input cases still fail as they
+should, but they run at the tile only and do not reach the new step.
