@@ -14,9 +14,10 @@
 # That takes a session of its own: after an antenna repair in the same
 # session every repair stopped (EST-0104, inconsistent parasitics state),
 # even after a full route (top-route-12), and a full route there gave far
-# worse timing than one in a new session (release-1.0). The last diodes
-# and the last full route have sessions of their own too
-# (global_route_antennas.tcl, global_route_final.tcl).
+# worse timing than one in a new session (release-1.0). The last diodes,
+# the last electrical repair and the last full route have sessions of their
+# own too (global_route_antennas.tcl, global_route_final.tcl,
+# global_route_guides.tcl).
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -1,4 +1,4 @@
-# Last global route of the top, in a session of its own after the last diodes
+# Global route of the top after the last diodes, and the last electrical repair
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,27 +15,14 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Electrical repair on this route
 # Each full route lays the long nets out again, and the ones from the framer
-# and the unit buffers to the SRAM rows and the tiles came out of top-route-16's
-# last route at up to 5.3 ns of slew (limit 2.51 ns, 227 pins), after the
-# repair session had mended them on its own route.
+# and the unit buffers to the SRAM rows and the tiles came out of
+# top-route-16's last route at up to 5.3 ns of slew (limit 2.51 ns, 227
+# pins), after the repair session had mended them on its own route. The
+# repaired nets are routed in the next session, since a full route late in a
+# session can lose far more than the repair moved: top-route-17's second
+# repair round changed 39 cells and its route read -2.69 ns, where the next
+# session routed the same netlist at -0.19 ns.
 repair_design_helper
 detailed_placement
-route_all $::env(REPORTS_DIR)/congestion_final_repaired.rpt "after the last electrical repair, routed in full"
-report_check_types -max_slew -max_capacitance -violators
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_routed.log
-
-# Diodes on the route that detailed routing follows
-# The full route above moves the nets that the earlier diodes were placed
-# for (top-route-16: 58 nets over the ratio after the antenna session, 201
-# after this route). Only the nets over the ratio here get diodes and are
-# routed again, incrementally, so the guides of every other net stay as
-# timed above.
-repair_antennas -diode_only -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) \
-  -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-if {[catch {report_stage "after the diodes on the final route"} message]} {
-  puts "global route timing after the diodes on the final route not reported: $message"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_final.odb
