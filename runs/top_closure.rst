@@ -994,3 +994,75 @@ release-1.0's sign-off netlists and SPEF (3 threads): hold at the fast corner
 +0.0351 ns in both modes, setup at the slow corner -2.1429 ns on 122
 endpoints, as in sign-off. The check's bad-input cases still fail as they
 should, but they run at the tile only and do not reach the new step.
+
+Global route on Metal2 to Metal5 (top-route-17)
+-----------------------------------------------
+
+top-route-17 was continued from its built tree with the global-route
+sessions of commit 159f4db: the first route with the electrical repair and
+the first diodes, the repair session, the antenna session, the final
+session with a last electrical repair, and the guides session, which routes
+the final netlist in full and puts diodes on the nets that this route
+leaves over the antenna ratio. Every full route below is a route of the
+whole top at the slow corner, 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, full route
+     - Setup
+     - TNS
+     - Hold
+   * - first, before any repair
+     - -9.38 ns
+     - -316.9 ns
+     - -2.13 ns
+   * - repair, around the first 1,375 diodes
+     - -0.47 ns
+     - -10.1 ns
+     - -0.02 ns
+   * - repair, after the electrical repair
+     - -0.66 ns
+     - -38.8 ns
+     - -0.01 ns
+   * - repair, after the timing repair
+     - -0.27 ns
+     - -2.7 ns
+     - +0.01 ns
+   * - repair, round 1
+     - -0.26 ns
+     - -1.9 ns
+     - +0.02 ns
+   * - repair, round 2 (6 buffers, 33 cells resized)
+     - -2.69 ns
+     - -46.9 ns
+     - -0.29 ns
+   * - antenna session, same netlist in a new session
+     - -0.19 ns
+     - -0.7 ns
+     - +0.02 ns
+   * - final session, after 743 more diodes
+     - -3.79 ns (overflow 1 after 100 rounds, 7.40 m)
+     - -38.9 ns
+     - -0.14 ns
+   * - guides session, after 136 repair buffers
+     - -0.51 ns (no overflow, 7.25 m)
+     - -9.8 ns
+     - +0.02 ns
+
+The figures jump with small changes. Repair round 2 touched 39 cells and
+its route lost 2.4 ns, which the next session's route of the same netlist
+did not show. The antenna session's 743 diodes stand beside gates in the
+crowded bins, and the next route needed all 100 extra rounds, left one
+gcell of overflow, grew the wire by 3% and lost 3.6 ns. A route in a new
+session is therefore no guarantee either: what the guides hold is known
+only from the route that writes them. The final session now repairs slew
+and capacitance on its route (40 slew, 36 capacitance and 46 fanout
+violations; 136 buffers in 102 nets) and leaves the routing of those nets to
+the guides session, whose route read 27 slew and capacitance lines, against
+129 on the final route before the repair.
+
+The guides session's route left 222 nets over the antenna ratio. Its repair
+put 476 diodes beside them and routed those nets again incrementally, and
+the guides then held no net over the ratio. Detailed routing of these
+guides started at 17:39 at 8 threads.
