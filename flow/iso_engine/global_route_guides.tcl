@@ -8,6 +8,7 @@ source $::env(TOP_FLOW)/groute_full.tcl
 route_all $::env(REPORTS_DIR)/congestion_guides.rpt "after the last electrical repair, routed in full"
 report_check_types -max_slew -max_capacitance -violators
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_routed.log
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_routed.odb
 
 # Diodes on the route that detailed routing follows
 # A full route moves the nets that the earlier diodes were placed for
