@@ -1066,3 +1066,85 @@ The guides session's route left 222 nets over the antenna ratio. Its repair
 put 476 diodes beside them and routed those nets again incrementally, and
 the guides then held no net over the ratio. Detailed routing of these
 guides started at 17:39 at 8 threads.
+
+Extraction and the router's wires
+---------------------------------
+
+The refused wires are not the ones that the router wrote. ``eco.tcl``
+extracts the routed top before it repairs, and the extraction rewrites the
+wire of every net that it reads. The router writes each segment and each via
+as a path of its own; after extraction, 35,408 of release-1.0's 38,064
+routed nets hold ordered paths of many points instead. The router reads
+these back correctly except where a path ends on an extended point. There it
+drops the point before the extended one, and where that point is a corner it
+is left with a diagonal, which the first worker whose window holds it
+refuses. Only macro and port pins are reached by a wire that ends on an
+extended point (a standard-cell pin is reached through a via), so only their
+nets are refused. ``net1128`` after extraction, as ``write_def`` gives it,
+and the router's reading of it:
+
+.. code-block:: text
+
+   + ROUTED Metal1 ( 213600 255780 ) Via1_YY ( 215040 * ) ( * 238560 ) ( 215165 * ) ( * 238140 0 ) ;
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(215.165, 238.14) end=(215.04, 238.56), layer Metal2 on net net1128
+
+In the routed database the same wire is four paths of two points and a via,
+and the router reads it as written. A scan of release-1.0's extracted wires
+for the pattern finds 2,774 nets: 2,003 SRAM nets, 753 tile nets and 18 port
+nets, out of the 5,579 nets on a macro or a port. Every net refused in the
+runs below is among them. A routing attempt stops in the first batch of
+workers that meets one and names only the nets of that batch, which is why
+each retry named a new set of about a hundred.
+
+``eco.tcl`` now keeps a copy of every routed wire through the extraction and
+puts it back on each net that the repair leaves alone, and the changed nets
+lose both. In a test with seven nets changed and one removed, all 38,056
+kept nets decoded exactly as in the routed database. Neither
+``detailed_route`` nor ``extract_parasitics`` has an option for this. A DEF
+written after extraction holds the same ordered paths (read into a fresh
+session, it gave the same 2,774 nets), so a DEF session helps only where the
+DEF is written before the extraction.
+
+The runs below are on release-1.0's routed database at four threads. The
+ECO's repair was the same in both of its runs (1,491 buffers, 1,179 resized
+cells, 6,095 changed nets, wires of 4,604 removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Refused nets
+     - First pass
+   * - ECO before the change
+     - 69 named in the first minute of the first pass, 27 minutes into the
+       stage (stopped by hand)
+     -
+   * - wires of five ordinary nets removed after extraction
+     - 143, in the first 43 s of the first pass
+     -
+   * - the same without extraction
+     - none
+     - 310 violations, 1 min 41 s
+   * - the same after extraction, with the routed wires put back
+     - none
+     - 310 violations, 1 min 21 s
+   * - ECO with the routed wires put back
+     - none
+     - 73,343 violations, 22 min 35 s, 8.10 m of wire
+
+The ECO's routing then went from 73,343 violations to 12,884, 11,134, 4,362,
+3,485, 3,228, 3,090, 2,943, 2,794, 2,704 and 2,503 after the eleventh pass,
+81 minutes in all. The twelfth stood at 20% for ten minutes and was stopped.
+The later passes took longer each (15 minutes for the eleventh), and 2,336
+of the last 2,503 violations lie on TopMetal1 and TopMetal2. The repair's
+cleared and new nets took those layers from 114 and 37 mm of wire in the
+routed database to 301 and 149 mm, and the whole top from 6.18 m to 8.10 m,
+after an incremental global route of 21 minutes that ended with congestion
+(GRT-0115). So the ECO now routes among the kept wires, but a repair of
+6,095 nets had not converged after 81 minutes at four threads. Its antenna
+rounds, fill, extraction after routing and sign-off did not run. The ECO run
+destroyed the changed nets' copies without putting them on the nets first,
+which logged ODB-0062 warnings up to the message limit. ``eco.tcl`` now puts
+them back before it destroys them, and only the wire test above ran with
+that form.
+

@@ -46,6 +46,20 @@ proc extracted_timing {name} {
   report_tns
 }
 
+# Extraction rewrites every wire it reads into ordered paths of many points,
+# and the detailed router misreads those that end on an extended point at a
+# macro or port pin: it drops the corner before that point and then refuses
+# the diagonal that it is left with (DRT-1010). A copy of each routed wire is
+# kept through the extraction, so that the router reads its own wires again.
+set routed_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set routed_wires [$net getName] $copy
+  }
+}
+
 extracted_timing 5_4_eco_before
 
 set before [net_pins $block]
@@ -81,7 +95,8 @@ check_placement -verbose
 
 # The nets whose pins changed or moved lose their wires; the incremental
 # global route gives them new guides, and detailed routing routes them among
-# the kept wires. (On top-route-9's routed database, with one net cleared,
+# the kept wires. Every other net gets its routed wire back in place of the
+# extracted one. (On top-route-9's routed database, with one net cleared,
 # the first pass among the kept wires ended at 262 violations, 198 of them
 # Metal1 spacing where the fill had stood, which the later passes repair.)
 set after [net_pins $block]
@@ -89,28 +104,43 @@ set changed 0
 set cleared 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+  if {[$net isSpecial]} {
     continue
   }
-  incr changed
+  set kept [expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]}]
+  if {!$kept} {
+    incr changed
+  }
+  if {![dict exists $routed_wires $name]} {
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  # The copy goes back on the net even where it is then destroyed, because
+  # destroying a wire without a net floods the log (ODB-0062).
+  [dict get $routed_wires $name] attach $net
+  dict unset routed_wires $name
+  if {!$kept} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
+}
+
+# Copies of the nets that the repair removed
+dict for {name copy} $routed_wires {
+  odb::dbWire_destroy $copy
 }
 puts "ECO: $changed nets changed, wires of $cleared nets removed"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
-# The router refuses some kept wires as it reads them (DRT-1010, a
-# non-orthogonal wire that ends on an off-grid pin; 137 nets on top-route-9's
-# SRAM and tile pin rows) and some pins of untouched nets (DRT-1231, no
-# access point). It names the nets in this stage's log: their wires are
-# removed too, they keep their guides, and the routing runs again. Each
-# attempt stops early in its first pass and names a new set (136, 117 and
-# 108 nets on top-route-9's database); every macro net there ends in an
-# extended point on its pin (5,187 nets), so the set cannot be told from the
-# database beforehand.
+# With the routed wires back, the router refused none of them on
+# release-1.0's database. The retry stays for pins of untouched nets that
+# it finds no access point for (DRT-1231, seen on top-route-9) and for any
+# wire that it still refuses (DRT-1010). It names the nets in this stage's
+# log, their wires are removed too, they keep their guides, and the routing
+# runs again.
 proc eco_route {route_args} {
   set block [ord::get_db_block]
   set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
