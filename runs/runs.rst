@@ -360,13 +360,15 @@ that measures them.
      - release.rst, top_closure.rst
    * - top-route-17
      - iso_engine
-     - from synthesis at commit a16632b, signals on Metal2 to Metal5 again; in the repair session
-       of global route at this record
-     - placed -0.04, built tree -0.08; -9.38 at the first full route, -0.47 (TNS -10.1) on the
-       new session's full route after the electrical repair and the first diodes
-     - -316.9
-     - -2.13 (first full route)
-     - none (35.8% of the derated tracks)
+     - from synthesis at commit a16632b, signals on Metal2 to Metal5 again; continued from its
+       built tree through the global-route sessions of commit 159f4db; detailed routing stopped
+       30 minutes in, on guides that the last diodes had spoilt
+     - placed -0.04, built tree -0.08; -9.38 at the first full route, -0.19 in the antenna
+       session, -3.79 after its diodes, -0.51 on the last route and -1.59 on its saved guides
+       after 476 more diodes
+     - -20.8 (saved guides)
+     - -0.27 (saved guides)
+     - none on the last route (36.1% of the derated tracks)
      -
      -
      - top_closure.rst
@@ -378,6 +380,19 @@ that measures them.
      -
      - +0.035 (fast)
      -
+     -
+     -
+     - top_closure.rst
+   * - top-route-18
+     - iso_engine
+     - from synthesis at commit 071203e (delay cells before early port registers, tile views
+       without driving cells), 4 threads to the end of global route, the last route without
+       diodes (as commit 521c5d2); detailed routing at 8 threads from 18:06
+     - built tree -0.06 (9 delay cells); -8.61 at the first full route, -0.60 on the last route
+       and on its saved guides
+     - -13.9
+     - +0.03
+     - none
      -
      -
      - top_closure.rst
