@@ -490,6 +490,14 @@ views can therefore pass a hold check that the block would miss. Until those inp
 the pins, the chip must meet their hold from the budgets and slacks above and not from the slow and
 fast views.
 
+From commit 071203e the views are written from constraints without the driving cell, so their input
+arcs start at the pin. Written so from release-1.0's layouts, the fast views of both levels agree
+with the layout, and the slow views miss by at most 215 ps at the top (``tower_data[175]``) and
+78 ps at the tile, now optimistic in setup and pessimistic in hold, because a scalar arc cannot
+follow the slow edge at a pin with a long wire (*Tower isolation engine: hand-off set*, section
+Views without the driving cell). With views from such a set, the chip keeps 215 ps of setup margin
+on the top's inputs at the slow corner.
+
 Register port and memory test
 =============================
 
