@@ -396,3 +396,15 @@ that measures them.
      -
      -
      - top_closure.rst
+   * - tile-views-recheck
+     - iso_tile
+     - sign-off of release-1.0's tile layout again after its views were rewritten without driving
+       cells (commit 071203e); the tile's sign-off reads no view, and it gave SIGNOFF PASS with
+       the release's figures (29 checks)
+     - +0.182
+     -
+     - +0.031 (fast)
+     -
+     - 0
+     -
+     - top_closure.rst
