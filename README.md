@@ -10,18 +10,24 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 **The design is not signed off.** Release 1.0 is the release run release-1.0 (commit 258183f,
 `runs/release.rst`, release note in `doc/release_notes.rst`). Its tile `iso_tile` is signed off
 (SIGNOFF PASS). Its top `iso_engine` is routed to GDS with no router violations but ends SIGNOFF
-FAIL: the routing, antenna and DRC checks fail and slack, clocks and electrical are open. The open
-targets, each with its row in `signoff/pending`:
+FAIL: the routing, antenna and DRC checks fail and slack, clocks and electrical are open.
 
-| Target | release-1.0 | Cause |
-|---|---|---|
-| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | the flow routed signals on the top metals from top-route-13 on; commit c7dccbf returns to Metal5, where global route reads -9.38 ns before the electrical repair and -0.47 ns after it (top-route-17) |
-| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | merge nets detoured round a few full gcells in the spine (the worst register output carries 904 fF); global route ended at -1.66 ns on guides that a new session routes at -0.13 ns |
-| Antenna ratio | 235 nets over it | the router's antenna rounds did not converge and are left out from commit 258183f; the global route's diodes do not hold through the next full route |
-| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers |
-| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | ten of the 756 port registers clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` (2.928 ns against a mean of 3.460 ns) and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
-| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
-| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
+Since the release, top-route-18 (built from synthesis at commit 071203e, its last global route
+without diodes as from commit 521c5d2, no timing ECO) routes every signal on Metal2 to Metal5, and
+its routing and DRC checks pass. Its antenna, slack, clocks and electrical checks are open, and its
+sign-off run also failed the LVS and levels checks, because that run had no sign-off of the tile's
+GDS beside it (`runs/top_closure.rst`). The open targets, each with its row in `signoff/pending`:
+
+| Target | release-1.0 | top-route-18 | Cause |
+|---|---|---|---|
+| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.439 ns (TNS -110.5 ns, 216 endpoints), the worst from the memory test's pattern register to bank 0's SRAM, then the merge (-2.00 ns) | global route lays single nets millimetres round crowded gcells, differently on every route (one `sg13g2_nand2_1` in the merge drove 0.41 pF); the timing ECO on the routed top is to repair them and has not yet finished |
+| Antenna ratio | 235 nets over it | 248 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so from commit 521c5d2 the nets over the ratio go to the ECO's antenna rounds |
+| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 93 slew and 92 capacitance misses at the slow corner, two SRAM BIST data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
+| Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | not yet traced |
+| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met: 0.250 ns | ten of the 756 port registers were clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
+| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off (+0.030 ns at the fast corner); flat timing not run | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
+| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | not run | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
@@ -58,12 +64,12 @@ sign-off run). The outline figures for the floorplan are:
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations after 22 passes (2 h 44 min), without the router's antenna rounds: 235 nets over the antenna ratio | release-1.0 |
-| Top routing layers | Metal1 to Metal5 for signals | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | release-1.0, sign-off |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.143 ns (TNS -51.2 ns, 122 endpoints), typical +1.452 ns, fast +2.287 ns; hold +0.035 ns (fast), +0.233 ns (slow); shift: setup +2.258 ns, hold +0.035 ns | release-1.0, sign-off |
+| Top detailed routing | no violations | no violations in 53 minutes at 8 threads (38,610 after the first pass), without the router's antenna rounds: 248 nets over the antenna ratio | top-route-18 |
+| Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-18, sign-off |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.439 ns (TNS -110.5 ns, 216 endpoints), typical +1.427 ns, fast +2.317 ns; hold +0.030 ns (fast), +0.137 ns (slow); shift: setup +1.684 ns, hold +0.040 ns; no timing ECO | top-route-18, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
-| Top timing at global route, sign-off's RC corners | | with signals on the top metals, end of the stage -1.66 ns (TNS -7.9 ns), hold +0.02 ns; with full routes before the repairs and the last route in a session of its own, -0.31 ns (TNS -3.6 ns), hold +0.03 ns. On Metal2 to Metal5, the first full route -9.38 ns (TNS -316.9 ns), and -0.47 ns (TNS -10.1 ns) after the electrical repair | release-1.0, top-route-16, top-route-17 |
-| Top global-route overflow | none | none: 29.7% of the derated tracks at the first full route with the top metals, 35.8% on Metal2 to Metal5 | release-1.0, top-route-17 |
+| Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -8.61 ns, the last -0.60 ns (TNS -13.9 ns), hold +0.03 ns, also timed from its saved guides; with the last diodes the guides read -3.58 ns | top-route-18 |
+| Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 2.34 to 3.96 ns at the slow corner (SRAM clock pins earliest) | release-1.0, `make flat-timing` |
 | Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
