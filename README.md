@@ -33,7 +33,7 @@ Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the rese
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
 flush and the TopMetal2 spacing.
 
-![Routed top level, run release-1.0](runs/iso_engine_routed.png)
+![Routed top level, run top-route-18](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
