@@ -16,7 +16,8 @@ Since the release, top-route-18 (built from synthesis at commit 071203e, its las
 without diodes as from commit 521c5d2, no timing ECO) routes every signal on Metal2 to Metal5, and
 its routing and DRC checks pass. Its antenna, slack, clocks and electrical checks are open, and its
 sign-off run also failed the LVS and levels checks, because that run had no sign-off of the tile's
-GDS beside it (`runs/top_closure.rst`). The open targets, each with its row in `signoff/pending`:
+GDS beside it. With the tile's run beside it, a partial run of those checks and power passed
+(73.66 mW at the typical corner; `runs/top_closure.rst`). The open targets, each with its row in `signoff/pending`:
 
 | Target | release-1.0 | top-route-18 | Cause |
 |---|---|---|---|
