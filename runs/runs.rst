@@ -387,14 +387,16 @@ that measures them.
      - iso_engine
      - from synthesis at commit 071203e (delay cells before early port registers, tile views
        without driving cells), 4 threads to the end of global route, the last route without
-       diodes (as commit 521c5d2); detailed routing at 8 threads from 18:06
+       diodes (as commit 521c5d2); detailed routing at 8 threads in 53 minutes, no timing ECO;
+       sign-off: routing and DRC pass, SIGNOFF FAIL on antenna (248 nets), slack, clocks
+       (clock-pin slew 246 ps) and electrical
      - built tree -0.06 (9 delay cells); -8.61 at the first full route, -0.60 on the last route
-       and on its saved guides
-     - -13.9
-     - +0.03
+       and on its saved guides; -2.439 at sign-off (flow's extraction -2.44)
+     - -110.5
+     - +0.030 (fast)
      - none
-     -
-     -
+     - 0 router violations, 0 DRC
+     - 573,700
      - top_closure.rst
    * - tile-views-recheck
      - iso_tile
