@@ -27,7 +27,7 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 93 slew and 92 capacitance misses at the slow corner, two SRAM BIST data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
 | Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | not yet traced |
 | Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met: 0.250 ns | ten of the 756 port registers were clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
-| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off (+0.030 ns at the fast corner); flat timing not run | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
+| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off and in flat timing (+0.030 ns at the fast corner) | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
 | Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | not run | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
@@ -71,7 +71,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
 | Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -8.61 ns, the last -0.60 ns (TNS -13.9 ns), hold +0.03 ns, also timed from its saved guides; with the last diodes the guides read -3.58 ns | top-route-18 |
 | Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.34 to 3.96 ns at the slow corner (SRAM clock pins earliest) | release-1.0, `make flat-timing` |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.66 to 4.38 ns at the slow corner (SRAM clock pins earliest, bank 5's read registers latest) | top-route-18, `make flat-timing` |
 | Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
 | Top power, full load and idle | | typical: 117.92 mW at full load (cells 51.19, clock network 47.21, SRAMs 19.55), 7.61 mW idle; slow: 98.52 and 6.11 mW. Over the whole workload run the sign-off gives 72.56 mW at the typical corner | release-1.0, `make idle-power` and sign-off |
