@@ -32,7 +32,8 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
-flush and the TopMetal2 spacing.
+flush and the TopMetal2 spacing. Met again on top-route-18: the clock insertion delay (4.38 ns), the
+reset bypass (+0.427 ns flat), idle power (8.04%) and the TopMetal2 spacing.
 
 ![Routed top level, run top-route-18](runs/iso_engine_routed.png)
 
@@ -72,9 +73,9 @@ sign-off run). The outline figures for the floorplan are:
 | Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -8.61 ns, the last -0.60 ns (TNS -13.9 ns), hold +0.03 ns, also timed from its saved guides; with the last diodes the guides read -3.58 ns | top-route-18 |
 | Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
 | Clock insertion delay through the hierarchy | at most 5.1 ns | 2.66 to 4.38 ns at the slow corner (SRAM clock pins earliest, bank 5's read registers latest) | top-route-18, `make flat-timing` |
-| Idle power | at most 15% of full load | 7.73% at the typical corner (7.605 of 98.392 mW), 7.75% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.45% with the SRAMs) | release-1.0, `make idle-power` |
+| Idle power | at most 15% of full load | 8.04% at the typical corner (8.029 of 99.863 mW), 8.06% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.73% with the SRAMs) | top-route-18, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
-| Top power, full load and idle | | typical: 117.92 mW at full load (cells 51.19, clock network 47.21, SRAMs 19.55), 7.61 mW idle; slow: 98.52 and 6.11 mW. Over the whole workload run the sign-off gives 72.56 mW at the typical corner | release-1.0, `make idle-power` and sign-off |
+| Top power, full load and idle | | typical: 119.39 mW at full load (cells 51.21, clock network 48.65, SRAMs 19.54), 8.03 mW idle; slow: 99.71 and 6.45 mW. Over the whole workload run the sign-off gives 73.66 mW at the typical corner | top-route-18, `make idle-power` and sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
