@@ -54,12 +54,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Timing ECO on the routed database (eco.tcl, in the flow variant eco)
 # Setup gets a small margin for the difference between the flow's extraction
 # and sign-off's; hold gets the margin that the tile needed at sign-off.
-# Long nets in the merge came out of detailed routing with up to three times
-# the capacitance that placement estimated, and slews of 1.0 to 1.4 ns on
-# the worst paths (limit 2.5 ns); the repair buffers any net over 1.0 ns.
+# Slew gets a margin of 20%, so the repair buffers the nets over 2.0 ns. With
+# 60% (every net over 1.0 ns) it changed 5,608 nets of top-route-18's routed
+# top, and the router stood at 19,339 violations after six passes among the
+# kept wires.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
-export ECO_SLEW_MARGIN = 60
+export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
 
 # Fill
