@@ -33,7 +33,7 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
 flush and the TopMetal2 spacing. Met again on top-route-18: the clock insertion delay (4.38 ns), the
-reset bypass (+0.427 ns flat), idle power (8.04%) and the TopMetal2 spacing.
+reset bypass (+0.427 ns flat), idle power (8.04%), the scan flush and the TopMetal2 spacing.
 
 ![Routed top level, run top-route-18](runs/iso_engine_routed.png)
 
