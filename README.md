@@ -25,7 +25,7 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 | Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.439 ns (TNS -110.5 ns, 216 endpoints), the worst from the memory test's pattern register to bank 0's SRAM, then the merge (-2.00 ns) | global route lays single nets millimetres round crowded gcells, differently on every route (one `sg13g2_nand2_1` in the merge drove 0.41 pF); the timing ECO on the routed top is to repair them and has not yet finished |
 | Antenna ratio | 235 nets over it | 248 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so from commit 521c5d2 the nets over the ratio go to the ECO's antenna rounds |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 93 slew and 92 capacitance misses at the slow corner, two SRAM BIST data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
-| Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | not yet traced |
+| Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | the tree builder clusters clock sinks across an SRAM row, which no signal wire can cross on Metal2 to Metal5, so the leaf nets go round the row's end (114 such leaf nets on top-route-18's tree); not yet repaired |
 | Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met: 0.250 ns | ten of the 756 port registers were clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
 | Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off and in flat timing (+0.030 ns at the fast corner) | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
 | Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | not run | the unrepaired antenna nets; the tile's two gates are 0.6% over |
