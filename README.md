@@ -28,7 +28,7 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 | Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | the tree builder clusters clock sinks across an SRAM row, which no signal wire can cross on Metal2 to Metal5, so the leaf nets go round the row's end (114 such leaf nets on top-route-18's tree); not yet repaired |
 | Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met: 0.250 ns | ten of the 756 port registers were clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
 | Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off and in flat timing (+0.030 ns at the fast corner) | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
-| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | not run | the unrepaired antenna nets; the tile's two gates are 0.6% over |
+| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | 663 gates in the top's GDS (worst 1,080.4), the same 2 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
