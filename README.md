@@ -22,7 +22,7 @@ GDS beside it. With the tile's run beside it, a partial run of those checks and 
 | Target | release-1.0 | top-route-18 | Cause |
 |---|---|---|---|
 | Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
-| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.439 ns (TNS -110.5 ns, 216 endpoints), the worst from the memory test's pattern register to bank 0's SRAM, then the merge (-2.00 ns) | global route lays single nets millimetres round crowded gcells, differently on every route (one `sg13g2_nand2_1` in the merge drove 0.41 pF); the timing ECO on the routed top is to repair them and has not yet finished |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.439 ns (TNS -110.5 ns, 216 endpoints), the worst from the memory test's pattern register to bank 0's SRAM, then the merge (-2.00 ns) | global route lays single nets millimetres round crowded gcells, differently on every route (one `sg13g2_nand2_1` in the merge drove 0.41 pF); the timing ECO on the routed top is to repair them: on top-route-18 it reached +0.056 ns in its own timing with 1,364 changed nets, but its routing left 18 shorts and its antenna round stopped on congested guides, so it has no sign-off yet |
 | Antenna ratio | 235 nets over it | 248 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so from commit 521c5d2 the nets over the ratio go to the ECO's antenna rounds |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 93 slew and 92 capacitance misses at the slow corner, two SRAM BIST data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
 | Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | the tree builder clusters clock sinks across an SRAM row, which no signal wire can cross on Metal2 to Metal5, so the leaf nets go round the row's end (114 such leaf nets on top-route-18's tree); not yet repaired |
