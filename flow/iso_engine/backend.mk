@@ -51,7 +51,8 @@ export GRT_ANTENNA_MARGIN = 30
 # The nets over the ratio stay open in sign-off's antenna check.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Timing ECO on the routed database (eco.tcl, in the flow variant eco)
+# Timing ECO on the routed database (eco_repair.tcl and the stages after it,
+# in the flow variant eco)
 # Setup gets a small margin for the difference between the flow's extraction
 # and sign-off's; hold gets the margin that the tile needed at sign-off.
 # Slew gets a margin of 20%, so the repair buffers the nets over 2.0 ns. With
@@ -62,6 +63,11 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
+# The ECO's routing stops after 30 passes: on top-route-18 the 18 shorts left
+# after eleven passes were still there after 64. Cleanup rounds follow for
+# the nets that the router's report still names.
+export ECO_ROUTE_END_ITERATION = 30
+export ECO_CLEANUP_ROUNDS = 2
 
 # Fill
 # Decap cells break the Metal1 rule M1.b of this kit, so the rows get plain

@@ -75,6 +75,9 @@ puts "SRAM clock: $removed delay buffers removed before $macros macros"
 # loads, the tree hung no chain before the macros (top-route-11): the
 # arrivals below show where they stand.
 
+# Clock nets kept on one side of the SRAM rows
+source $::env(TOP_FLOW)/cts_leaf_rows.tcl
+
 # Late clocks for early port registers
 source $::env(TOP_FLOW)/cts_port_skew.tcl
 

@@ -30,7 +30,8 @@ TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
 TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl) \
   $(ROOT)/flow/common/rebuffer_chains.tcl
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chains.tcl) \
-  $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_port_skew.tcl cts_clock_gates.tcl)
+  $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_leaf_rows.tcl cts_port_skew.tcl cts_clock_gates.tcl \
+  units.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
@@ -39,7 +40,7 @@ TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_repair
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_ANTENNA_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN FILL_CELLS OR_SEED MAX_REPAIR_ANTENNAS_ITER_GRT MAX_REPAIR_ANTENNAS_ITER_DRT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 
 top_hash = $(call stage_stamp,$(TOP_FLOW_MAKE),$(filter-out TOP_%,$(MAKEOVERRIDES)),$(1),$(2))
 
@@ -71,8 +72,17 @@ $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	@$(call top_hash,$(TOP_HOOKS)/eco.tcl $(TOP_HOOKS)/groute_layers.tcl $(ROOT)/flow/common/fastroute.tcl \
-	  $(ROOT)/scripts/handoff_spef.py,$(TOP_ECO_SETTINGS))
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_repair.tcl eco_common.tcl groute_layers.tcl) \
+	  $(ROOT)/flow/common/fastroute.tcl $(ROOT)/scripts/handoff_spef.py,$(TOP_ECO_SETTINGS))
+
+$(TOP_STAMPS)/eco_route.sha256: FORCE
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_route.tcl eco_common.tcl),ECO_ROUTE_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED)
+
+$(TOP_STAMPS)/eco_antennas.sha256: FORCE
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_antennas.tcl eco_common.tcl),ECO_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED)
+
+$(TOP_STAMPS)/eco_final.sha256: FORCE
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_final.tcl eco_common.tcl) $(ROOT)/scripts/handoff_spef.py,FILL_CELLS)
 
 $(TOP_STAMPS)/gds.sha256: FORCE
 	@$(call top_hash,$(TILE_VIEWS)/iso_tile.gds)
@@ -112,9 +122,20 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The last misses are repaired on the routed database in the variant eco
-$(TOP_ECO)/5_route.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
-	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+# The last misses are repaired on the routed database in the variant eco:
+# repair, routing, antennas, then fill and timing, each stage from the
+# database that the one before saved
+$(TOP_ECO)/5_4_eco_repair.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+
+$(TOP_ECO)/5_5_eco_route.odb: $(TOP_ECO)/5_4_eco_repair.odb $(TOP_STAMPS)/eco_route.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
+$(TOP_ECO)/5_6_eco_antennas.odb: $(TOP_ECO)/5_5_eco_route.odb $(TOP_STAMPS)/eco_antennas.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco_antennas.tcl RUN_LOG_NAME_STEM=5_6_eco_antennas
+
+$(TOP_ECO)/5_route.odb: $(TOP_ECO)/5_6_eco_antennas.odb $(TOP_STAMPS)/eco_final.sha256
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_HOOKS)/eco_final.tcl RUN_LOG_NAME_STEM=5_7_eco_final
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL_ROUTE) $(TOP_STAMPS)/gds.sha256
 	$(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-finish do-gds

@@ -1,11 +1,15 @@
-# Timing ECO on the routed top, run in the flow variant eco
+# Timing ECO on the routed top, run in the flow variant eco: the repair
 #
 # The base run's routed database is repaired for the last setup, hold, slew
 # and capacitance misses at sign-off's RC corners. Only new and resized
 # cells move, and only the nets whose pins changed or moved lose their wires
-# and are routed again: every other wire of the base run stays.
+# and get new guides: every other wire of the base run stays. The stages
+# that follow route the changed nets (eco_route.tcl), repair antennas
+# (eco_antennas.tcl) and fill and time the result (eco_final.tcl), each from
+# the database that the one before saved.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/eco_common.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 # Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -29,21 +33,6 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort $places]
   }
   return $pins
-}
-
-# Extracted parasitics at sign-off's RC corners: the nominal extraction with
-# its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one
-proc extracted_timing {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(RESULTS_DIR)/$name.spef
-  write_spef $nominal
-  foreach {corner rc} {slow max fast min} {
-    exec python3 $::env(COMMON_FLOW)/../../scripts/handoff_spef.py $nominal $::env(RESULTS_DIR)/${name}_$rc.spef --corner $rc
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$rc.spef
-  }
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
 }
 
 # Extraction rewrites every wire it reads into ordered paths of many points,
@@ -135,59 +124,4 @@ puts "ECO: $changed nets changed, wires of $cleared nets removed"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 
-# With the routed wires back, the router refused none of them on
-# release-1.0's database. The retry stays for pins of untouched nets that
-# it finds no access point for (DRT-1231, seen on top-route-9) and for any
-# wire that it still refuses (DRT-1010). It names the nets in this stage's
-# log, their wires are removed too, they keep their guides, and the routing
-# runs again.
-proc eco_route {route_args} {
-  set block [ord::get_db_block]
-  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
-  set log [file join $::env(LOG_DIR) $stem.log]
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    set offset [file size $log]
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    after 2000
-    set stream [open $log r]
-    seek $stream $offset
-    set text [read $stream]
-    close $stream
-    set names {}
-    foreach {line name} [regexp -all -inline -line {DRT-(?:1010|1231)\].* net (\S+)\s*$} $text] {
-      lappend names $name
-    }
-    set names [lsort -unique $names]
-    if {[llength $names] == 0} {
-      error "ECO: detailed routing failed ($message) and named no net"
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: routing attempt $attempt refused [llength $names] nets; their wires removed"
-  }
-  error "ECO: detailed routing failed twelve times"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
-eco_route $route_args
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  eco_route $route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-extracted_timing 5_4_eco_after
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/../base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb

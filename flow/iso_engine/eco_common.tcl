@@ -1,0 +1,156 @@
+# Procedures shared by the stages of the timing ECO (eco_*.tcl)
+
+# Extracted parasitics at sign-off's RC corners: the nominal extraction with
+# its capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one
+proc extracted_timing {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  foreach {corner rc} {slow max fast min} {
+    exec python3 $::env(COMMON_FLOW)/../../scripts/handoff_spef.py $nominal $::env(RESULTS_DIR)/${name}_$rc.spef --corner $rc
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$rc.spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# With the routed wires back, the router refused none of them on
+# release-1.0's database. The retry stays for pins of untouched nets that
+# it finds no access point for (DRT-1231, seen on top-route-9) and for any
+# wire that it still refuses (DRT-1010). It names the nets in this stage's
+# log, their wires are removed too, they keep their guides, and the routing
+# runs again.
+proc eco_route {route_args} {
+  set block [ord::get_db_block]
+  # A report left by an earlier run is never read as this one's
+  set report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  file delete -force $report
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}]
+  set log [file join $::env(LOG_DIR) $stem.log]
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    set offset [file size $log]
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    after 2000
+    set stream [open $log r]
+    seek $stream $offset
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach {line name} [regexp -all -inline -line {DRT-(?:1010|1231)\].* net (\S+)\s*$} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error "ECO: detailed routing failed ($message) and named no net"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: routing attempt $attempt refused [llength $names] nets; their wires removed"
+  }
+  error "ECO: detailed routing failed twelve times"
+}
+
+
+# The signal nets that a detailed router's violation report names, and of
+# those the nets in a violation with a macro (a tile or an SRAM), as a pair
+proc eco_violation_nets {report} {
+  if {![file exists $report]} {
+    error "ECO: no violation report $report"
+  }
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set block [ord::get_db_block]
+  set names {}
+  set macro_names {}
+  foreach srcs [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    set nets {}
+    set macro 0
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $srcs] {
+      set name [string map {\\ {}} $name]
+      if {$kind eq "inst"} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "ECO: the violation report names instance $name, which the block lacks"
+        }
+        set macro [expr {$macro || [[$inst getMaster] isBlock]}]
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: the violation report names net $name, which the block lacks"
+      }
+      if {![$net isSpecial]} {
+        lappend nets $name
+      }
+    }
+    lappend names {*}$nets
+    if {$macro} {
+      lappend macro_names {*}$nets
+    }
+  }
+  if {[regexp -all {violation type:} $text] > 0 && [llength $names] == 0} {
+    puts "ECO: the report's violations name no signal net"
+  }
+  return [list [lsort -unique $names] [lsort -unique $macro_names]]
+}
+
+# New guides for the named nets alone, on a global route of only those nets:
+# a net whose incremental guides cross a macro, where the spine was full,
+# gets them round it (seen on top-route-18's ECO: three wire-buffer nets
+# crossed tile 4 and stayed shorted to it through 64 passes). Global route
+# left the nets as they were while they kept their guides and wires, so
+# both go first.
+proc eco_reguide {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  global_route -allow_congestion
+}
+
+# Remove the routed wires of the named nets; their guides stay
+proc eco_clear_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Routing rounds for the nets that the router's report still names, at most
+# ECO_CLEANUP_ROUNDS: their wires go and they are routed again. They keep
+# their guides, except the nets in a violation with a macro, which get new
+# ones (eco_reguide). Returns the number of signal nets left in violations.
+proc eco_cleanup {route_args report} {
+  for {set round 1} {$round <= $::env(ECO_CLEANUP_ROUNDS)} {incr round} {
+    lassign [eco_violation_nets $report] names macro_names
+    if {[llength $names] == 0} {
+      break
+    }
+    if {[llength $macro_names]} {
+      puts "ECO: cleanup round $round, new guides for [llength $macro_names] nets in violations with a macro: $macro_names"
+      eco_reguide $macro_names
+    }
+    eco_clear_wires $names
+    puts "ECO: cleanup round $round, wires of [llength $names] nets in violations removed: $names"
+    eco_route $route_args
+  }
+  set left [llength [lindex [eco_violation_nets $report] 0]]
+  puts "ECO: routing ended with $left signal nets in violations"
+  return $left
+}
