@@ -98,7 +98,7 @@ scan-flush-top-fails:
 .PHONY: flat-timing flat-timing-fails
 flat-timing:
 	FLAT_LEVEL=iso_tile scripts/flat_timing.sh
-	scripts/flat_timing.sh
+	TOP_RESULTS=$(TOP_FINAL) scripts/flat_timing.sh
 
 # Flat timing must reject a tightened clock, a missing SPEF and an insertion delay over its limit
 flat-timing-fails:
@@ -133,7 +133,7 @@ idle-power-fails:
 # TopMetal2 wide-line spacing (TM2.bR) on the top's final GDS
 .PHONY: topmetal2-spacing topmetal2-spacing-fails
 topmetal2-spacing:
-	$(PYTHON_EXE) scripts/topmetal2_spacing.py --expect-topmetal2
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOP_FINAL)/6_final.gds --expect-topmetal2
 
 # The spacing check must pass the clean layouts and find a violation in each failing one
 TOPMETAL2_CASES = $(BUILD)/topmetal2_cases

@@ -19,7 +19,7 @@ HANDOFF_LAYOUTS ?= $(TILE_VIEWS)/iso_tile.lef $(TOP_VIEWS)/iso_engine.lef
 
 # Stage stamps of each layout, for the commit that its sources are at
 HANDOFF_TOP_STAMPS = $(foreach stage,synth floorplan gpl place cts grt route fill \
-  $(filter eco,$(TOP_FINAL_VARIANT)) gds,$(TOP_STAMPS)/$(stage).sha256)
+  $(if $(filter eco,$(TOP_FINAL_VARIANT)),eco eco_route eco_antennas eco_final) gds,$(TOP_STAMPS)/$(stage).sha256)
 HANDOFF_TILE_STAMPS = $(foreach stage,synth floorplan gpl place cts grt route fill,$(TILE_STAMPS)/$(stage).sha256)
 
 comma := ,
