@@ -14,7 +14,7 @@ insertion_limit=${FLAT_INSERTION_LIMIT:-5.1}
 
 # Design views
 tile_results=${TILE_RESULTS:-build/iso_tile/results/ihp-sg13g2/iso_tile/base}
-top_results=${TOP_RESULTS:-build/iso_engine/results/ihp-sg13g2/iso_engine/eco}
+top_results=${TOP_RESULTS:-build/iso_engine/results/ihp-sg13g2/iso_engine/base}
 tile_signoff=${TILE_SIGNOFF:-build/tile_signoff}
 top_signoff=${TOP_SIGNOFF:-build/signoff/iso_engine}
 

@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-TOP_RESULTS = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/eco"
+TOP_RESULTS = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 TILE_RESULTS = ROOT / "build/iso_tile/results/ihp-sg13g2/iso_tile/base"
 HARNESS = ROOT / "tests/power"
 

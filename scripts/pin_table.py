@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TOP_FINAL = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/eco"
+TOP_FINAL = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 EDGES = ("west", "south", "east", "north")
 
 # Buses split into spans where neighbouring pins are further apart than this

@@ -12,7 +12,7 @@ from pathlib import Path
 import klayout.db as db
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_GDS = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/eco/6_final.gds"
+DEFAULT_GDS = ROOT / "build/iso_engine/results/ihp-sg13g2/iso_engine/base/6_final.gds"
 KLAYOUT_TECH = "ihp-sg13g2/libs.tech/klayout/tech"
 SEARCH_WINDOW = 20.0
 REPORTED = 20

@@ -5,7 +5,7 @@ patience = 6
 
 [vars]
 design_json = "design.json"
-results = "build/iso_engine/results/ihp-sg13g2/iso_engine/eco"
+results = "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 synthesis = "build/iso_engine/results/ihp-sg13g2/iso_engine/base"
 tile_views = "views/iso_tile"
 tile_gds = "build/iso_tile/views/iso_tile.gds"

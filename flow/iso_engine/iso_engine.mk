@@ -1,11 +1,13 @@
 # Top level flow targets, run in build/iso_engine
 TOP_WORK ?= $(BUILD)/iso_engine
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/base
-# The timing ECO works in the flow variant eco, on the base run's routed
-# database, and the final layout is finished from its result;
-# TOP_FINAL_VARIANT = base finishes the base run's routed database instead.
+# The timing ECO works in the flow variant eco. Its stages route to no
+# violations, but the guides of the nets that it changes detour, so its
+# result times worse than the base run's (runs/top_closure.rst), and the
+# final layout is finished from the base run's routed database;
+# TOP_FINAL_VARIANT = eco finishes the ECO's instead.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/eco
-TOP_FINAL_VARIANT ?= eco
+TOP_FINAL_VARIANT ?= base
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/iso_engine/$(TOP_FINAL_VARIANT)
 TOP_FINAL_ROUTE = $(if $(filter eco,$(TOP_FINAL_VARIANT)),$(TOP_ECO),$(TOP_RESULTS))/5_route.odb
 TOP_STAMPS = $(TOP_WORK)/stamps

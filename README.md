@@ -126,7 +126,7 @@ passed and failed steps. `.ci/run` installs what it needs and calls it; a clean 
 | `make tile-picture` | the small picture of the routed tile in `runs/` |
 | `make top-place` | the top through placement and its setup repair (`build/iso_engine`) |
 | `make top-groute` | a trial global route of the placed top, with its overflow by region |
-| `make top-gds` | the top through the clock tree, global and detailed routing, fill, the timing ECO on the routed top (flow variant `eco`, also `make top-eco`) and GDS; `TOP_FINAL_VARIANT=base` finishes the routed top without the ECO |
+| `make top-gds` | the top through the clock tree, global and detailed routing, fill and GDS; `make top-eco` runs the timing ECO's four stages on the routed top (flow variant `eco`), and `TOP_FINAL_VARIANT=eco` finishes its result instead |
 | `make top-routed-picture` | the small picture of the routed top in `runs/` |
 | `make top-views`, `make handoff`, `make handoff-check` | the top's LEF and Liberty at each corner; the hand-off set of both levels with its manifest in `build/handoff`, and its views checked against the layout (`doc/handoff.rst`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the checks of our own |
