@@ -410,3 +410,55 @@ that measures them.
      - 0
      -
      - top_closure.rst
+   * - eco-18a
+     - iso_engine
+     - the ECO's stages on top-route-18's routed database at 8 threads (commit 66db335's
+       repair and antenna stages, the repair's incremental guides, three nets shorted to tile 4
+       given new guides by hand with ``eco_reguide``); routed and antenna rounds to 0; no
+       sign-off
+     - -15.77 (the final stage's own extraction; guides of 250 changed nets detoured)
+     - -1,368
+     - +0.01
+     -
+     - 0 router violations
+     -
+     - top_closure.rst
+   * - eco-18b
+     - iso_engine
+     - as eco-18a with commit 66db335's route stage (guides of every changed net from a global
+       route of only those nets); routed in 28 minutes and antenna rounds to 0 in 45; sign-off:
+       antenna passes, SIGNOFF FAIL on routing and DRC (database written after extraction, fixed
+       since) and on slack
+     - -17.46
+     - -764.3
+     -
+     -
+     - 9,345 minimum-area misses, 12 DRC
+     -
+     - top_closure.rst
+   * - top-route-19
+     - iso_engine
+     - top-route-18's placement with the clock-row step of commit 66db335 in the tree, global
+       route at 4 threads, detailed routing at 8 (14 passes), no ECO; sign-off: routing, DRC, LVS
+       and levels pass, SIGNOFF FAIL on record, open on antenna (239 nets), slack, clocks
+       (163.88 ps on 1 pin) and electrical (58 slew, 86 capacitance at slow)
+     - -0.08 at the tree; -6.07 at the first full route, -0.59 on the saved guides; -2.040 at
+       sign-off
+     - -123.3
+     - -0.0555 (fast)
+     - none
+     - 0 router violations, 0 DRC
+     -
+     - top_closure.rst
+   * - eco-18c
+     - iso_engine
+     - the ECO's route stage on eco-18b's repair with every changed net's guides taken from the
+       base run's nets and a path to each new or moved pin (not committed), 8 threads; stopped
+       after ten passes at 133 violations (20,393 after the first), about 50 minutes in
+     -
+     -
+     -
+     -
+     - 133 router violations when stopped
+     -
+     - top_closure.rst

@@ -12,30 +12,33 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 (SIGNOFF PASS). Its top `iso_engine` is routed to GDS with no router violations but ends SIGNOFF
 FAIL: the routing, antenna and DRC checks fail and slack, clocks and electrical are open.
 
-Since the release, top-route-18 (built from synthesis at commit 071203e, its last global route
-without diodes as from commit 521c5d2, no timing ECO) routes every signal on Metal2 to Metal5, and
-its routing and DRC checks pass. Its antenna, slack, clocks and electrical checks are open, and its
-sign-off run also failed the LVS and levels checks, because that run had no sign-off of the tile's
-GDS beside it. With the tile's run beside it, a partial run of those checks and power passed
-(73.66 mW at the typical corner; `runs/top_closure.rst`). The open targets, each with its row in `signoff/pending`:
+Since the release, top-route-19 (top-route-18's placement, synthesised at commit 071203e, with the
+clock tree of commit 66db335, no timing ECO) routes every signal on Metal2 to Metal5; its routing,
+DRC, LVS and levels checks pass. Its antenna, slack, clocks and electrical checks are open, and its
+record check fails against the release run's figures in `runs/signoff.csv`
+(`runs/top_closure.rst`). The timing ECO now routes clean and repairs every antenna net on the
+routed top (eco-18b: sign-off found no net over the ratio), but the guides of the nets that it
+changes detour, so its result times far worse (-17.46 ns) and is not the final layout. The open
+targets, each with its row in `signoff/pending`:
 
-| Target | release-1.0 | top-route-18 | Cause |
+| Target | release-1.0 | top-route-19 | Cause |
 |---|---|---|---|
-| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
-| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.439 ns (TNS -110.5 ns, 216 endpoints), the worst from the memory test's pattern register to bank 0's SRAM, then the merge (-2.00 ns) | global route lays single nets millimetres round crowded gcells, differently on every route (one `sg13g2_nand2_1` in the merge drove 0.41 pF); the timing ECO on the routed top is to repair them: on top-route-18 it reached +0.056 ns in its own timing with 1,364 changed nets, but its routing left 18 shorts and its antenna round stopped on congested guides, so it has no sign-off yet |
-| Antenna ratio | 235 nets over it | 248 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so from commit 521c5d2 the nets over the ratio go to the ECO's antenna rounds |
-| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 93 slew and 92 capacitance misses at the slow corner, two SRAM BIST data pins over 0.38 ns at the fast corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
-| Clock-pin slew (150 ps at the typical corner) | 82 ps | 246.3 ps on 54 of 3,242 pins (bank 0's read registers) | the tree builder clusters clock sinks across an SRAM row, which no signal wire can cross on Metal2 to Metal5, so the leaf nets go round the row's end (114 such leaf nets on top-route-18's tree); not yet repaired |
-| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met: 0.250 ns | ten of the 756 port registers were clocked early under small gated trees: chain 5's scan head `u_merge/final_list[160]` and bank command flops; from commit 097949e each early group gets a delay cell after the tree |
-| Hold | met in sign-off (+0.035 ns at the fast corner); flat timing gave -0.008 ns on two tower inputs at the fast corner, and +0.035 ns on the same files from commit db6deda | met in sign-off and in flat timing (+0.030 ns at the fast corner) | flat timing counted the input budgets from a tile flop, because the tiles' flops entered its mean clock arrival; fixed in db6deda |
-| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | 663 gates in the top's GDS (worst 1,080.4), the same 2 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
+| Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass (as top-route-18) | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.040 ns (TNS -123.3 ns, 222 endpoints), the worst from the memory test's pattern register to bank 4's SRAM (top-route-18: -2.439 ns) | global route lays single nets millimetres round crowded gcells, differently on every route; the timing ECO on the routed top is to repair them, but both global routes that it can use give its changed nets detours (eco-18a -15.77 ns, eco-18b -17.46 ns) |
+| Hold | met in sign-off (+0.035 ns at the fast corner) | -0.0555 ns at the fast corner on 4 endpoints, -0.0316 ns at typical (bank 3's upper SRAM data inputs), the same in flat timing (top-route-18: +0.030 ns) | the clock-row step clocks that SRAM 0.12 ns later through a buffer of its own, and no repair after detailed routing sees it without the ECO |
+| Antenna ratio | 235 nets over it | 239 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so the nets go to the ECO's antenna rounds, which take them to none (eco-18b) |
+| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 58 slew and 86 capacitance misses at the slow corner, one SRAM BIST pin over the slew limit at the typical corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
+| Clock-pin slew (150 ps at the typical corner) | 82 ps | 163.88 ps on 1 of 3,242 pins (`u_merge/entry[439]`), not yet traced (top-route-18: 246.3 ps on 54 pins) | top-route-18's misses were leaf nets across the SRAM rows, which no signal wire crosses on Metal2 to Metal5; the clock-row step of commit 66db335 keeps register clock pins on their leaf's side |
+| Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met | ten of the 756 port registers were clocked early under small gated trees; from commit 097949e each early group gets a delay cell after the tree |
+| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | 622 gates in the top's GDS (worst 956.9), the same 2 in the tile's (top-route-18: 663) | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
-flush and the TopMetal2 spacing. Met again on top-route-18: the clock insertion delay (4.38 ns), the
-reset bypass (+0.427 ns flat), idle power (8.04%), the scan flush and the TopMetal2 spacing.
+flush and the TopMetal2 spacing. Met again on top-route-19: the clock insertion delay (4.35 ns,
+flat timing), the reset bypass (+0.653 ns flat), idle power (8.07% at the typical corner, 8.09% at
+the slow), the scan flush (7 chains) and the TopMetal2 spacing.
 
-![Routed top level, run top-route-18](runs/iso_engine_routed.png)
+![Routed top level, run top-route-19](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
@@ -66,16 +69,16 @@ sign-off run). The outline figures for the floorplan are:
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations in 53 minutes at 8 threads (38,610 after the first pass), without the router's antenna rounds: 248 nets over the antenna ratio | top-route-18 |
-| Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-18, sign-off |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.439 ns (TNS -110.5 ns, 216 endpoints), typical +1.427 ns, fast +2.317 ns; hold +0.030 ns (fast), +0.137 ns (slow); shift: setup +1.684 ns, hold +0.040 ns; no timing ECO | top-route-18, sign-off |
+| Top detailed routing | no violations | no violations after 14 passes in 1 h 16 min at 8 threads beside other runs (37,582 after the first pass), without the router's antenna rounds: 239 nets over the antenna ratio | top-route-19 |
+| Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-19, sign-off |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.040 ns (TNS -123.3 ns, 222 endpoints), typical +1.423 ns, fast +2.278 ns; hold -0.0555 ns (fast, 4 endpoints), -0.0316 ns (typical), +0.049 ns (slow); shift: setup +1.919 ns, hold +0.019 ns; no timing ECO | top-route-19, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
-| Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -8.61 ns, the last -0.60 ns (TNS -13.9 ns), hold +0.03 ns, also timed from its saved guides; with the last diodes the guides read -3.58 ns | top-route-18 |
+| Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -6.07 ns, -0.12 ns after the repairs, the last route -0.59 ns (TNS -11.0 ns) on its saved guides (top-route-18: -8.61, -0.25 and -0.60 ns) | top-route-19 |
 | Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.66 to 4.38 ns at the slow corner (SRAM clock pins earliest, bank 5's read registers latest) | top-route-18, `make flat-timing` |
-| Idle power | at most 15% of full load | 8.04% at the typical corner (8.029 of 99.863 mW), 8.06% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.73% with the SRAMs) | top-route-18, `make idle-power` |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.69 to 4.35 ns at the slow corner (SRAM clock pins earliest, bank 4's read registers latest) | top-route-19, `make flat-timing` |
+| Idle power | at most 15% of full load | 8.07% at the typical corner (7.996 of 99.103 mW), 8.09% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.74% with the SRAMs) | top-route-19, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
-| Top power, full load and idle | | typical: 119.39 mW at full load (cells 51.21, clock network 48.65, SRAMs 19.54), 8.03 mW idle; slow: 99.71 and 6.45 mW. Over the whole workload run the sign-off gives 73.66 mW at the typical corner | top-route-18, `make idle-power` and sign-off |
+| Top power, full load and idle | | typical: 118.63 mW at full load (cells 51.17, clock network 47.93, SRAMs 19.54), 8.00 mW idle; slow: 99.09 and 6.42 mW. Over the whole workload run the sign-off gives 73.16 mW at the typical corner | top-route-19, `make idle-power` and sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
@@ -173,3 +176,4 @@ Known weaknesses: mutant 14 (a bank clock gate held open) survives the sign-off 
 shows at no port; our own `make clock-gating` catches it. Mutant 106 and three tile mutants
 survive too, with the reasons in `runs/mutants.rst`. The views' boundary timing differs from the
 layout's on inputs with long wires inside the block (`doc/handoff.rst`).
+
