@@ -166,8 +166,11 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
 - antennas on the top (235 nets). The global route's diodes do not hold through the next full
   route, and the router's own rounds did not converge, so from commit 258183f the nets over the
   ratio stay open after detailed routing;
-- the timing ECO routes only the nets that it changes (`flow/iso_engine/eco_repair.tcl` and the stages after it), but it has not
-  yet finished on a routed top;
+- the timing ECO (`flow/iso_engine/eco_repair.tcl` and the stages after it) routes only the nets
+  that it changes and now routes clean on a routed top, and its antenna rounds take every net
+  under the ratio (eco-18b, whose sign-off antenna check passed); but the global routes that give
+  its changed nets their guides send them far round the full top, so its result timed at
+  -17.46 ns and is not the final layout;
 - the release is not signed off (`doc/release_notes.rst`). The steps of release-1.0 on its
   critical path took about five and a half hours, 2 h 44 min of them in the top's detailed
   routing.
