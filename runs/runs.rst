@@ -454,11 +454,12 @@ that measures them.
      - iso_engine
      - the ECO's route stage on eco-18b's repair with every changed net's guides taken from the
        base run's nets and a path to each new or moved pin (not committed), 8 threads; stopped
-       after ten passes at 133 violations (20,393 after the first), about 50 minutes in
+       after 26 passes at 126 violations (20,393 after the first, 31 at best), about 75 minutes
+       in
      -
      -
      -
      -
-     - 133 router violations when stopped
+     - 126 router violations when stopped
      -
      - top_closure.rst
