@@ -463,3 +463,27 @@ that measures them.
      - 126 router violations when stopped
      -
      - top_closure.rst
+   * - eco-18d
+     - iso_engine
+     - the ECO's route stage on eco-18b's repair with the other nets' wires set aside during the
+       changed nets' global route (not committed), 4 threads; stopped 45 minutes in, in the
+       second pass (59,532 violations after the first)
+     -
+     -
+     -
+     -
+     - 41,486 router violations when stopped
+     -
+     - top_closure.rst
+   * - eco-18e
+     - iso_engine
+     - the ECO's route stage on eco-18b's repair, the changed nets' global route on the kept wires
+       without the layer derates (this commit's ``eco_reguide``), 4 threads; 0 violations after
+       nine passes in 47 minutes; no sign-off
+     - -3.34 (the flow's extraction; eco-18b -17.46)
+     - -148.7
+     - +0.02
+     -
+     - 0 router violations
+     -
+     - top_closure.rst

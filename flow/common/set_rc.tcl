@@ -19,6 +19,20 @@ set layer_rc {
   TopMetal1 1.28049E-05 1.10880E-04
   TopMetal2 7.25000E-06 8.96000E-05
 }
+
+# A level may replace the capacitance of some layers with figures fitted to
+# its own routed extraction (LAYER_RC_CAPACITANCE: layer and nominal pF/um
+# pairs, set in its config.mk), where its routing is denser than the kit's
+# figures assume.
+if {[info exists ::env(LAYER_RC_CAPACITANCE)]} {
+  foreach {layer capacitance} $::env(LAYER_RC_CAPACITANCE) {
+    set index [lsearch -exact $layer_rc $layer]
+    if {$index < 0 || $index % 3 != 0} {
+      error "LAYER_RC_CAPACITANCE names $layer, which has no figures here"
+    }
+    lset layer_rc [expr {$index + 2}] $capacitance
+  }
+}
 set via_rc {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
 
 set rc_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -73,6 +73,17 @@ export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# Capacitance per layer for the estimates from global route on, fitted to the
+# nominal extraction of the routed top-route-19 by make top-layer-rc-fit
+# (scripts/layer_rc_fit.py: extracted wire capacitance against routed length
+# by layer, least squares over 37,059 signal nets, R2 0.98). The kit's figure
+# for Metal5 (0.0857 fF/um) is less than half of what the top's Metal5 buses
+# extract, so global route saw +0.13 ns of slack on a memory-test path that
+# sign-off timed at -2.04 ns; with these figures the same global route reads
+# -2.08 ns there. Placement and the clock tree read set_wire_rc and keep the
+# kit's average figures.
+export LAYER_RC_CAPACITANCE = Metal2 1.666E-04 Metal3 1.988E-04 Metal4 1.848E-04 Metal5 1.994E-04
+
 # Routing
 # Signals route on Metal2 to Metal5. TopMetal1 and TopMetal2 carry the grid
 # alone, as the specification's routing limit (top layer Metal5) requires.

@@ -108,6 +108,19 @@ proc eco_violation_nets {report} {
 # crossed tile 4 and stayed shorted to it through 64 passes). Global route
 # left the nets as they were while they kept their guides and wires, so
 # both go first.
+#
+# Global route takes every other net's routed wires as blockages, and the
+# layer derates of the flow's routes come on top, so on a routed top it
+# finds the crowded gcells full and sends the named nets far round them. On
+# top-route-18's ECO, 214 of the 1,364 changed nets got guides over twice
+# their half-perimeter plus 100 um (1,242 mm of guides for 624 mm of
+# half-perimeter), and the routed result read -15.77 ns. With the other
+# nets' wires set aside, the guides came to 658 mm with one such detour, but
+# the detailed router, left to find room among the kept wires along them,
+# stood at 41,000 violations after 45 minutes in its second pass and was
+# stopped. Here the wires stay as the usage that they are, and the derates,
+# which stand in for wires not yet drawn, are taken off: 801 mm of guides,
+# 38 nets with such a detour, no overflow.
 proc eco_reguide {names} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -118,7 +131,11 @@ proc eco_reguide {names} {
     }
     grt::add_net_to_route $net
   }
-  global_route -allow_congestion
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+  global_route -allow_congestion -congestion_iterations 100 -critical_nets_percentage 30 \
+    -resistance_aware
+  puts "ECO: new guides for [llength $names] nets"
 }
 
 # Remove the routed wires of the named nets; their guides stay

@@ -5,12 +5,13 @@
 # cleanup rounds of eco_cleanup route the nets that its report names again.
 #
 # The changed nets first get new guides from a global route of only those
-# nets (eco_reguide). The repair's incremental global route counts the saved
-# guides of every other net as usage, finds the routed top full, and sends
-# changed nets far round it: on top-route-18's ECO, 250 of the 1,364 changed
-# nets got guides over twice their pins' half-perimeter plus 100 um, up to
-# 12.8 mm for u_merge/net6579 (1.05 mm between its pins), and the routed
-# result read -15.77 ns of setup at the slow corner.
+# nets, on the other nets' wires without the layer derates (eco_reguide).
+# The repair's incremental global route counts the saved guides of every
+# other net as usage, finds the routed top full, and sends changed nets far
+# round it: on top-route-18's ECO, 250 of the 1,364 changed nets got guides
+# over twice their pins' half-perimeter plus 100 um, up to 12.8 mm for
+# u_merge/net6579 (1.05 mm between its pins), and the routed result read
+# -15.77 ns of setup at the slow corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/eco_common.tcl

@@ -158,6 +158,17 @@ top-eco: $(TOP_ECO)/5_route.odb
 top-gds: $(TOP_FINAL)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
 
+# Capacitance per routing layer fitted to the final layout's extraction, for
+# LAYER_RC_CAPACITANCE in config.mk (scripts/layer_rc_fit.py); not part of
+# the build
+TOP_LAYER_RC = $(TOP_WORK)/layer_rc/iso_engine
+.PHONY: top-layer-rc-fit
+top-layer-rc-fit: $(TOP_FINAL_ROUTE)
+	mkdir -p $(dir $(TOP_LAYER_RC))
+	$(TOP_FLOW_MAKE) FLOW_VARIANT=$(TOP_FINAL_VARIANT) LAYER_RC_OUT=$(TOP_LAYER_RC) \
+	  run RUN_SCRIPT=$(TOP_HOOKS)/layer_rc_fit.tcl RUN_LOG_NAME_STEM=layer_rc_fit
+	python3 $(ROOT)/scripts/layer_rc_fit.py $(TOP_LAYER_RC).def $(TOP_LAYER_RC).cap
+
 # Small picture of the routed top for runs/, shrunk from the flow's own render
 .PHONY: top-routed-picture
 top-routed-picture: $(ROOT)/runs/iso_engine_routed.png
