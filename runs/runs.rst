@@ -487,3 +487,30 @@ that measures them.
      - 0 router violations
      -
      - top_closure.rst
+   * - top-route-20
+     - iso_engine
+     - top-route-19's database after the tree, global route with the fitted layer capacitance of
+       commit e2f7a73 at 8 threads, detailed routing at 8 (9 passes, 42 minutes), no ECO; the last
+       full route sent 106 nets far round; sign-off: routing, DRC, LVS and levels pass (LVS and
+       levels run again with the tile's sign-off beside it), SIGNOFF FAIL on record, open on antenna
+       (236 nets), slack, clocks (239.11 ps on 1 pin) and electrical (95 slew, 40 capacitance at slow)
+     - -9.66 at the first full route, -0.09 after the last repair, -3.49 on the saved guides;
+       -1.598 at sign-off
+     - -34.06
+     - -0.174 (fast)
+     - 2 gcells
+     - 0 router violations, 0 DRC
+     -
+     - top_closure.rst
+   * - top-route-21
+     - iso_engine
+     - top-route-20's last global route with ``global_route_detours.tcl`` (106 nets routed again alone,
+       207 mm of guides down to 91 mm), detailed routing at 8 threads (15 passes, 1 h 34 min); not
+       finished to GDS, no sign-off
+     - -1.08 (the flow's extraction)
+     - -22.97
+     - -0.03
+     -
+     - 0 router violations
+     -
+     - top_closure.rst

@@ -15,5 +15,7 @@ report_check_types -max_slew -max_capacitance -violators
 # and -61.3 ns). The nets over the ratio are left to the antenna rounds of
 # the ECO, which route them among the detailed router's wires.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# The nets that this route sends far round get guides of their own in the
+# next session (global_route_detours.tcl)
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_guides.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_guides.sdc

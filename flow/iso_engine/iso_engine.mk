@@ -38,7 +38,7 @@ TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_AR
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_repair.tcl global_route_antennas.tcl \
-  global_route_final.tcl global_route_guides.tcl groute_full.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
+  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_ANTENNA_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
@@ -117,6 +117,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha256
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_antennas.tcl RUN_LOG_NAME_STEM=5_1_grt_antennas
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_final.tcl RUN_LOG_NAME_STEM=5_1_grt_final
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_guides.tcl RUN_LOG_NAME_STEM=5_1_grt_guides
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_detours.tcl RUN_LOG_NAME_STEM=5_1_grt_detours
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route

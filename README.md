@@ -12,33 +12,39 @@ the tiles' kept lists into the event's eight candidates. It is a hard macro on I
 (SIGNOFF PASS). Its top `iso_engine` is routed to GDS with no router violations but ends SIGNOFF
 FAIL: the routing, antenna and DRC checks fail and slack, clocks and electrical are open.
 
-Since the release, top-route-19 (top-route-18's placement, synthesised at commit 071203e, with the
-clock tree of commit 66db335, no timing ECO) routes every signal on Metal2 to Metal5; its routing,
-DRC, LVS and levels checks pass. Its antenna, slack, clocks and electrical checks are open, and its
-record check fails against the release run's figures in `runs/signoff.csv`
-(`runs/top_closure.rst`). The timing ECO now routes clean and repairs every antenna net on the
-routed top (eco-18b: sign-off found no net over the ratio), but the guides of the nets that it
-changes detour, so its result times far worse (-17.46 ns) and is not the final layout. The open
-targets, each with its row in `signoff/pending`:
+Since the release, top-route-20 (top-route-19's placement and clock tree, synthesised at commit
+071203e, global route with the per-layer capacitance fitted to the routed top's extraction, commit
+e2f7a73, no timing ECO) routes every signal on Metal2 to Metal5; its routing, DRC, LVS and levels
+checks pass. Global route now sees the timing that sign-off gives (Metal5 extracts at 2.3 times the
+kit's figure), and the memory-test paths are met. Its antenna, slack, clocks and electrical checks
+are open, and its record check fails against the release run's figures in `runs/signoff.csv`
+(`runs/top_closure.rst`). Most of its worst misses sit on 106 nets that the last global route sent
+far round; top-route-21 routes those again alone (`global_route_detours.tcl`) and reads -1.08 ns
+of setup and -0.03 ns of hold on the flow's own extraction, not yet signed off. The timing ECO's
+changed nets now get guides near their paths (eco-18e: -3.34 ns against -17.46 ns), but its
+result still times worse than its base run and is not the final layout. The open targets, each
+with its row in `signoff/pending`:
 
-| Target | release-1.0 | top-route-19 | Cause |
+| Target | release-1.0 | top-route-20 | Cause |
 |---|---|---|---|
 | Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass (as top-route-18) | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
-| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -2.040 ns (TNS -123.3 ns, 222 endpoints), the worst from the memory test's pattern register to bank 4's SRAM (top-route-18: -2.439 ns) | global route lays single nets millimetres round crowded gcells, differently on every route; the timing ECO on the routed top is to repair them, but both global routes that it can use give its changed nets detours (eco-18a -15.77 ns, eco-18b -17.46 ns) |
-| Hold | met in sign-off (+0.035 ns at the fast corner) | -0.0555 ns at the fast corner on 4 endpoints, -0.0316 ns at typical (bank 3's upper SRAM data inputs), the same in flat timing (top-route-18: +0.030 ns) | the clock-row step clocks that SRAM 0.12 ns later through a buffer of its own, and no repair after detailed routing sees it without the ECO |
-| Antenna ratio | 235 nets over it | 239 nets over it | diodes on the last global route cost its guides 1 to 3 ns, so the nets go to the ECO's antenna rounds, which take them to none (eco-18b) |
-| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 58 slew and 86 capacitance misses at the slow corner, one SRAM BIST pin over the slew limit at the typical corner | long, detoured nets from the unit buffers and the framer's row registers, and the memory test's pattern bus |
-| Clock-pin slew (150 ps at the typical corner) | 82 ps | 163.88 ps on 1 of 3,242 pins (`u_merge/entry[439]`), not yet traced (top-route-18: 246.3 ps on 54 pins) | top-route-18's misses were leaf nets across the SRAM rows, which no signal wire crosses on Metal2 to Metal5; the clock-row step of commit 66db335 keeps register clock pins on their leaf's side |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -1.598 ns (TNS -34.06 ns, 85 endpoints), all in the merge (top-route-19: -2.040 ns; top-route-21 on the flow's extraction: -1.08 ns) | global route laid single nets millimetres round crowded gcells (106 on top-route-20's last route); top-route-21 routes them again alone; the rest is for the timing ECO |
+| Hold | met in sign-off (+0.035 ns at the fast corner) | -0.174 ns at the fast corner on 61 endpoints (bank 1's `compare_check` to `bist_fail`), -0.118 ns at typical (top-route-21, flow's extraction: -0.03 ns) | `bist_fail` is clocked through a tree net that the last global route sent 3.1 mm round for 0.75 mm |
+| Antenna ratio | 235 nets over it | 236 nets over it | the nets go to the ECO's antenna rounds, which take them to none (eco-18b), while the ECO's result is not the final layout |
+| Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 95 slew and 40 capacitance misses at the slow corner | most on the nets that the last global route sent far round |
+| Clock-pin slew (150 ps at the typical corner) | 82 ps | 239.11 ps on 1 of 3,242 pins (`u_merge/entry[439]`; top-route-19: 163.88 ps) | the tree builder left that register on a branch buffer's net of 1.24 mm instead of a leaf; the tree stage does not yet correct it |
 | Port-register clock spread (0.5 ns) | 0.533 ns on `clk` | met | ten of the 756 port registers were clocked early under small gated trees; from commit 097949e each early group gets a delay cell after the tree |
-| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | 622 gates in the top's GDS (worst 956.9), the same 2 in the tile's (top-route-18: 663) | the unrepaired antenna nets; the tile's two gates are 0.6% over |
+| Strict antenna check (our own) | 614 gates over the ratio in the top's GDS, 2 at 201.1 in the tile's | 643 gates in the top's GDS (worst 965.1), the same 2 in the tile's | the unrepaired antenna nets; the tile's two gates are 0.6% over |
 
 Met in release-1.0: the clock insertion delay (3.96 ns against 5.1 ns), the reset through test
 mode's bypass (+1.00 ns flat), idle power (7.73% against 15%), static IR drop (0.147%), the scan
 flush and the TopMetal2 spacing. Met again on top-route-19: the clock insertion delay (4.35 ns,
 flat timing), the reset bypass (+0.653 ns flat), idle power (8.07% at the typical corner, 8.09% at
-the slow), the scan flush (7 chains) and the TopMetal2 spacing.
+the slow), the scan flush (7 chains) and the TopMetal2 spacing. On top-route-20 the clock
+insertion (4.74 ns) and idle power (8.24% typical, 8.26% slow) are met, and the reset bypass in
+shift misses by 0.105 ns flat (tile 1's control flops).
 
-![Routed top level, run top-route-19](runs/iso_engine_routed.png)
+![Routed top level, run top-route-20](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
@@ -69,16 +75,16 @@ sign-off run). The outline figures for the floorplan are:
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations after 14 passes in 1 h 16 min at 8 threads beside other runs (37,582 after the first pass), without the router's antenna rounds: 239 nets over the antenna ratio | top-route-19 |
-| Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-19, sign-off |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -2.040 ns (TNS -123.3 ns, 222 endpoints), typical +1.423 ns, fast +2.278 ns; hold -0.0555 ns (fast, 4 endpoints), -0.0316 ns (typical), +0.049 ns (slow); shift: setup +1.919 ns, hold +0.019 ns; no timing ECO | top-route-19, sign-off |
+| Top detailed routing | no violations | no violations after 9 passes in 42 min at 8 threads (39,005 after the first pass), without the router's antenna rounds: 236 nets over the antenna ratio; top-route-21, with the detoured nets routed again: 15 passes, 1 h 34 min | top-route-20, top-route-21 |
+| Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-20, sign-off |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.598 ns (TNS -34.06 ns, 85 endpoints), typical +1.449 ns, fast +2.310 ns; hold -0.174 ns (fast, 61 endpoints), -0.118 ns (typical), -0.047 ns (slow); shift: setup +1.254 ns, hold -0.174 ns (fast); no timing ECO. top-route-21 on the flow's extraction: setup -1.08 ns (TNS -22.97 ns), hold -0.03 ns | top-route-20, sign-off; top-route-21 |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
-| Top timing at global route, sign-off's RC corners | | on Metal2 to Metal5, the first full route -6.07 ns, -0.12 ns after the repairs, the last route -0.59 ns (TNS -11.0 ns) on its saved guides (top-route-18: -8.61, -0.25 and -0.60 ns) | top-route-19 |
+| Top timing at global route, sign-off's RC corners | | with the fitted layer capacitance: the first full route -9.66 ns, -0.09 ns after the last repair, -3.49 ns (TNS -81.0 ns) on the last route's guides, whose 106 detoured nets top-route-21 routes again (on top-route-19's guides the kit's figures read +0.13 ns on a path that sign-off timed at -2.04 ns, the fitted ones -2.08 ns) | top-route-20 |
 | Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
-| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.69 to 4.35 ns at the slow corner (SRAM clock pins earliest, bank 4's read registers latest) | top-route-19, `make flat-timing` |
-| Idle power | at most 15% of full load | 8.07% at the typical corner (7.996 of 99.103 mW), 8.09% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.74% with the SRAMs) | top-route-19, `make idle-power` |
+| Clock insertion delay through the hierarchy | at most 5.1 ns | 2.92 to 4.74 ns at the slow corner (the latest on bank 1's `bist_fail` behind a detoured clock net) | top-route-20, `make flat-timing` |
+| Idle power | at most 15% of full load | 8.24% at the typical corner (8.211 of 99.591 mW), 8.26% at the slow corner; standard cells with the clock network, the bench's idle stretch against its load window (6.89% with the SRAMs) | top-route-20, `make idle-power` |
 | Top static IR drop | at most 1.0% | 0.147% (1.76 mV) | release-1.0, sign-off |
-| Top power, full load and idle | | typical: 118.63 mW at full load (cells 51.17, clock network 47.93, SRAMs 19.54), 8.00 mW idle; slow: 99.09 and 6.42 mW. Over the whole workload run the sign-off gives 73.16 mW at the typical corner | top-route-19, `make idle-power` and sign-off |
+| Top power, full load and idle | | typical: 119.12 mW at full load (cells 51.41, clock network 48.19, SRAMs 19.54), 8.21 mW idle; slow: 99.47 and 6.59 mW. Over the whole workload run the sign-off gives 73.55 mW at the typical corner | top-route-20, `make idle-power` and sign-off |
 
 Figures from placement use ideal clocks and placement-estimated parasitics. The runs are
 recorded in [runs/runs.rst](runs/runs.rst).
@@ -167,10 +173,15 @@ Open, each with its figure and cause in `signoff/pending` and the runs in `runs/
   route, and the router's own rounds did not converge, so from commit 258183f the nets over the
   ratio stay open after detailed routing;
 - the timing ECO (`flow/iso_engine/eco_repair.tcl` and the stages after it) routes only the nets
-  that it changes and now routes clean on a routed top, and its antenna rounds take every net
-  under the ratio (eco-18b, whose sign-off antenna check passed); but the global routes that give
-  its changed nets their guides send them far round the full top, so its result timed at
-  -17.46 ns and is not the final layout;
+  that it changes and routes clean on a routed top, and its antenna rounds take every net under
+  the ratio (eco-18b, whose sign-off antenna check passed). Its changed nets now get guides on
+  the kept wires without the layer derates, which took its result from -17.46 ns to -3.34 ns
+  (eco-18e), still worse than its base run; its repair estimates the nets it changes before they
+  are routed, and some of its new buffers come out too small for their routed loads. It is not
+  the final layout;
+- global route's estimates: from commit e2f7a73 they use per-layer capacitance fitted to the
+  routed top's extraction (`make top-layer-rc-fit`), and now agree with sign-off; each full route
+  still sends a different few nets far round, which `global_route_detours.tcl` routes again;
 - the release is not signed off (`doc/release_notes.rst`). The steps of release-1.0 on its
   critical path took about five and a half hours, 2 h 44 min of them in the top's detailed
   routing.
