@@ -505,12 +505,14 @@ that measures them.
    * - top-route-21
      - iso_engine
      - top-route-20's last global route with ``global_route_detours.tcl`` (106 nets routed again alone,
-       207 mm of guides down to 91 mm), detailed routing at 8 threads (15 passes, 1 h 34 min); not
-       finished to GDS, no sign-off
-     - -1.08 (the flow's extraction)
-     - -22.97
-     - -0.03
+       207 mm of guides down to 91 mm), detailed routing at 8 threads (15 passes, 1 h 34 min), no
+       ECO; sign-off: routing, DRC, LVS, levels, power and IR pass, SIGNOFF FAIL on record, open on
+       antenna (250 nets), slack, clocks (227.22 ps on 1 pin) and electrical (31 slew, 18
+       capacitance at slow)
+     - -1.0799 at sign-off (-1.08 on the flow's extraction)
+     - -23.13
+     - -0.033 (fast)
      -
-     - 0 router violations
+     - 0 router violations, 0 DRC
      -
      - top_closure.rst

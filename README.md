@@ -19,8 +19,10 @@ checks pass. Global route now sees the timing that sign-off gives (Metal5 extrac
 kit's figure), and the memory-test paths are met. Its antenna, slack, clocks and electrical checks
 are open, and its record check fails against the release run's figures in `runs/signoff.csv`
 (`runs/top_closure.rst`). Most of its worst misses sit on 106 nets that the last global route sent
-far round; top-route-21 routes those again alone (`global_route_detours.tcl`) and reads -1.08 ns
-of setup and -0.03 ns of hold on the flow's own extraction, not yet signed off. The timing ECO's
+far round; top-route-21 routes those again alone (`global_route_detours.tcl`) and signs off at
+-1.080 ns of setup (TNS -23.13 ns, all in the merge) and -0.033 ns of hold at the fast corner, with
+routing, DRC, LVS, levels, power and IR passing and antenna (250 nets), slack, clocks and
+electrical (31 slew, 18 capacitance misses at slow) open. The timing ECO's
 changed nets now get guides near their paths (eco-18e: -3.34 ns against -17.46 ns), but its
 result still times worse than its base run and is not the final layout. The open targets, each
 with its row in `signoff/pending`:
@@ -28,8 +30,8 @@ with its row in `signoff/pending`:
 | Target | release-1.0 | top-route-20 | Cause |
 |---|---|---|---|
 | Top routing layers (signals on Metal1 to Metal5) | 799 nets on TopMetal1 and TopMetal2, one TopMetal1 spacing marker | met: Metal2 to Metal5 only, routing and DRC checks pass (as top-route-18) | the flow routed signals on the top metals from top-route-13 to release-1.0; commit c7dccbf returned to Metal5 |
-| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -1.598 ns (TNS -34.06 ns, 85 endpoints), all in the merge (top-route-19: -2.040 ns; top-route-21 on the flow's extraction: -1.08 ns) | global route laid single nets millimetres round crowded gcells (106 on top-route-20's last route); top-route-21 routes them again alone; the rest is for the timing ECO |
-| Hold | met in sign-off (+0.035 ns at the fast corner) | -0.174 ns at the fast corner on 61 endpoints (bank 1's `compare_check` to `bist_fail`), -0.118 ns at typical (top-route-21, flow's extraction: -0.03 ns) | `bist_fail` is clocked through a tree net that the last global route sent 3.1 mm round for 0.75 mm |
+| Setup at the slow corner | -2.143 ns (TNS -51.2 ns, 122 endpoints), the worst paths in the merge | -1.598 ns (TNS -34.06 ns, 85 endpoints), all in the merge (top-route-19: -2.040 ns; top-route-21: -1.080 ns, TNS -23.13 ns, 73 endpoints) | global route laid single nets millimetres round crowded gcells (106 on top-route-20's last route); top-route-21 routes them again alone; the rest is for the timing ECO |
+| Hold | met in sign-off (+0.035 ns at the fast corner) | -0.174 ns at the fast corner on 61 endpoints (bank 1's `compare_check` to `bist_fail`), -0.118 ns at typical (top-route-21: -0.033 ns at fast on 7 SRAM data inputs, met at typical and slow) | `bist_fail` is clocked through a tree net that the last global route sent 3.1 mm round for 0.75 mm |
 | Antenna ratio | 235 nets over it | 236 nets over it | the nets go to the ECO's antenna rounds, which take them to none (eco-18b), while the ECO's result is not the final layout |
 | Slew and capacitance | 249 slew and 118 capacitance misses at the slow corner, three SRAM data pins over 0.38 ns at the fast corner | 95 slew and 40 capacitance misses at the slow corner | most on the nets that the last global route sent far round |
 | Clock-pin slew (150 ps at the typical corner) | 82 ps | 239.11 ps on 1 of 3,242 pins (`u_merge/entry[439]`; top-route-19: 163.88 ps) | the tree builder left that register on a branch buffer's net of 1.24 mm instead of a leaf; the tree stage does not yet correct it |
@@ -77,7 +79,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
 | Top detailed routing | no violations | no violations after 9 passes in 42 min at 8 threads (39,005 after the first pass), without the router's antenna rounds: 236 nets over the antenna ratio; top-route-21, with the detoured nets routed again: 15 passes, 1 h 34 min | top-route-20, top-route-21 |
 | Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-20, sign-off |
-| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.598 ns (TNS -34.06 ns, 85 endpoints), typical +1.449 ns, fast +2.310 ns; hold -0.174 ns (fast, 61 endpoints), -0.118 ns (typical), -0.047 ns (slow); shift: setup +1.254 ns, hold -0.174 ns (fast); no timing ECO. top-route-21 on the flow's extraction: setup -1.08 ns (TNS -22.97 ns), hold -0.03 ns | top-route-20, sign-off; top-route-21 |
+| Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.598 ns (TNS -34.06 ns, 85 endpoints), typical +1.449 ns, fast +2.310 ns; hold -0.174 ns (fast, 61 endpoints), -0.118 ns (typical), -0.047 ns (slow); shift: setup +1.254 ns, hold -0.174 ns (fast); no timing ECO. top-route-21 at sign-off: setup -1.080 ns (TNS -23.13 ns, 73 endpoints), typical +1.409 ns, fast +2.278 ns; hold -0.033 ns (fast, 7 endpoints); shift setup +1.219 ns, hold +0.041 ns | top-route-20 and top-route-21, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
 | Top timing at global route, sign-off's RC corners | | with the fitted layer capacitance: the first full route -9.66 ns, -0.09 ns after the last repair, -3.49 ns (TNS -81.0 ns) on the last route's guides, whose 106 detoured nets top-route-21 routes again (on top-route-19's guides the kit's figures read +0.13 ns on a path that sign-off timed at -2.04 ns, the fitted ones -2.08 ns) | top-route-20 |
 | Top global-route overflow | none | none on the last route, on Metal2 to Metal5 | top-route-18 |
