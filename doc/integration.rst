@@ -517,7 +517,8 @@ requester must wait for ``reg_ack`` and never count cycles.
      - Time from the rise of ``reg_req`` to the rise of ``reg_ack``
      - Source
    * - Ordinary read or write
-     - about 175 ns, about 375 ns for the whole handshake
+     - 100 to 175 ns, and ``reg_ack`` falls at the third to fifth ``sc_clk`` edge after the edge
+       that samples ``reg_req`` low
      - interface
    * - Write of 1 to BIST_MODE
      - at most 1,296 ns (160 ``clk`` cycles in the ``clk`` domain, 4 ``clk`` and 5 ``sc_clk``

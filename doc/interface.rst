@@ -38,7 +38,8 @@ Top ports
      - 1
      - 
      - south
-     - slow-control clock, 40 MHz, asynchronous to ``clk``
+     - slow-control clock, 40 MHz, asynchronous to ``clk``. It may stop at any time, and a
+       transfer finishes once it runs again.
    * - ``sc_rst_n``
      - in
      - 1
@@ -212,18 +213,19 @@ A transfer follows four phases:
 
 ::
 
-   sc_clk edge    s0        ...            sa        ...  sb       sc
+   sc_clk edge    s0        ...            sa        ...  sb  ...  sc
    reg_req     ___/-------------------------------------\______________
    reg_addr    ===X= held ============================X=================
    reg_ack     __________________________/----------------------\______
    reg_rdata   ==========================X== valid ============X=======
 
 The engine samples ``reg_req`` at s0. The request crosses to ``clk``, the access is done, and the
-acknowledge crosses back. ``reg_ack`` rises a few ``sc_clk`` cycles later at sa. The number
-depends on the phase between the clocks, and the requester must not assume one. As an example, at
-40 MHz a register write is acknowledged about 175 ns after ``reg_req`` rises, and the whole
-handshake, until ``reg_ack`` is low again, takes about 375 ns. A write to BIST_MODE that changes the
-mode is acknowledged only when the change has completed. The first edge that can sample
+acknowledge crosses back. At 140 and 40 MHz ``reg_ack`` rises at the fourth to sixth rising
+``sc_clk`` edge after s0 (sa), and falls at the third to fifth edge (sc) after the edge that
+samples ``reg_req`` low (sb). The edge within each range depends on the phase between the clocks,
+and the requester must not assume one. As an example, at 40 MHz a register access is acknowledged
+100 to 175 ns after ``reg_req`` rises. A write to BIST_MODE that changes the mode is acknowledged
+only when the change has completed. The first edge that can sample
 ``reg_req`` after ``sc_rst_n`` is the third rising ``sc_clk`` edge after ``sc_rst_n`` rises.
 
 For a read and for a write, ``reg_rdata`` holds the register's value two ``clk`` cycles after the
@@ -333,7 +335,8 @@ acknowledged.
      - ``engine_idle``
      - nothing is in flight. It is 0 from the edge that accepts an event's first beat until the
        edge after ``cand_valid`` falls at the end of that event, and for the rows of a dropped
-       event until they have left the tiles.
+       event until edge T+7 (T+8 at four lanes), where T is the edge at which the last of them
+       enters the tile input register. A refused beat leaves it unchanged.
 
 Tile ports
 ==========
@@ -461,9 +464,11 @@ either result.
      - ``reg_ack`` and the request level are cleared and the transfer is not acknowledged. If the
        access has not been answered when the request level falls in the ``clk`` domain, the
        ``clk`` side returns to idle without an acknowledge. The write may or may not take effect,
-       and if it does, only with its own address and data. A ``reg_req`` held high through the
-       reset starts a new transfer at the first working ``sc_clk`` edge, which is acknowledged as
-       usual.
+       and if it does, only with its own address and data. A mode change that the cut write has
+       started completes, and the next transfer is performed after it. For example, a write of 0
+       to BIST_MODE that follows a write of 1 cut during the drain is acknowledged after the
+       entry and leaves BIST mode. A ``reg_req`` held high through the reset starts a new transfer
+       at the first working ``sc_clk`` edge, which is acknowledged as usual.
    * - A register transfer and both resets
      - The transfer is lost. A ``reg_req`` held high through both resets is served once both domains
        are out of reset.
@@ -507,6 +512,8 @@ either result.
    * - A write to BIST_PATTERN or BIST_ADDRESS while a command runs
      - The register takes the new value. The running command keeps the copy taken at its start
        for its writes and compares, and the next command uses the new value.
+   * - A write to BIST_FAIL and a failing compare of a running command
+     - The order is free, and that compare's fail bit may be lost.
    * - A write to THRESHOLD or RATIO in BIST mode
      - The write takes effect and applies to events after BIST mode is left.
    * - ``rst_n`` during a memory test command

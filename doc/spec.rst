@@ -116,10 +116,11 @@ data bits [8c+7:8c]. A bank word is one row of 128 bits.
 Each bank holds three events in rotating slots. The word address is slot x 20 + row (slot 2,
 row 19 is word 59). Words 60 to 63 are not used by events. At each accepted first beat the
 writer takes the next slot in rotation (0, 1, 2, 0 and so on). The pointer advances only for
-accepted events. A slot is busy from its event's first beat until the fetch of its row 19 has
-been issued, or until its event is dropped, which frees it at once. A first beat sees the busy
-flags as they stood before its edge, so a slot that is freed in the same cycle still counts as busy
-and that event is an overrun.
+accepted events. A slot is busy from its event's first beat until the edge that loads the fetch
+of its row 19 into the bank command register (E1 at six lanes), two edges before that row is
+loaded into the bank read register, or until its event is dropped, which frees it at once. A first
+beat sees the busy flags as they stood before its edge, so a slot that is freed in the same cycle
+still counts as busy and that event is an overrun.
 
 **Write.** In the cycle after the edge that captured a row's upper half, all twelve macros are
 written at that row's address from the assembled-row register, and the macros sample the write at
@@ -342,18 +343,21 @@ removed.
 At four lanes the tiles take a row every 3 cycles instead of 2. Over the 19 row intervals of an
 event whose beats come without gaps the reader falls 19 cycles behind the writer, and the kept
 list needs one cycle more (T+6). The latency is then at most 22 + 19 + 1 = 42 cycles, which is the
-four-lane limit. Beat gaps inside an event only shorten the four-lane latency, because the reader
-catches up.
+four-lane limit.
 
-One case at four lanes lies outside that bound. When events arrive faster than one every 60
-cycles, each one waits for the rows of the one before, and the latency grows with the backlog
-until an event overruns. Events that come no faster than one every 60 cycles meet 42, also right
-behind a dropped partial event (the ``framing`` run of the four-lane test).
+The four-lane tiles need about 60 cycles for each event, so the limit depends on how far apart the
+events end. The limit of 42 holds when every complete event's last beat comes at least 60 cycles
+after the previous complete event's last beat, also with a dropped partial event between them (the
+``framing`` run of the four-lane test). Gaps inside an event shorten its own latency, but if they
+bring the next event's last beat closer than that, the next event and those behind it wait for the
+rows before them, as when events come too fast. When last beats keep coming closer than 60 cycles
+apart, the latency grows with the backlog until an event overruns. At the required rate, with one
+beat per cycle inside an event and an event every 63 cycles, last beats come 63 cycles apart.
 
 The input limits the rate to one event every 40 cycles at six lanes, and the tiles to one every 60
 at four lanes. Both are within the required one event every 63 cycles. At six lanes an overrun
-cannot occur. At four lanes it occurs when events come faster than one every 60 cycles for long
-enough to fill the three slots.
+cannot occur. At four lanes it occurs when the last beats of complete events come closer than 60
+cycles apart for long enough to fill the three slots.
 
 Per-event settings
 ==================
@@ -422,7 +426,8 @@ only while it is set, which keeps an acknowledge from rising while the ``clk`` s
 has just left it. The ``clk`` side answers every access two ``clk`` cycles after it starts
 (``access_valid``), apart from a write to BIST_MODE that changes the mode. If the synchronised
 request falls before the answer, which only an ``sc_rst_n`` can cause, the ``clk`` side returns to
-idle without acknowledging.
+idle without acknowledging. A mode change that such a write has started completes, and the next
+transfer is performed after it.
 
 Memory test
 ===========
@@ -439,7 +444,7 @@ closed bank gate. The bit masks (``A_BM``, ``A_BIST_BM``) and ``A_DLY`` are tied
 access starts. From the next edge the engine drops an open incomplete event and refuses every new
 beat, both counted as in `Framing errors and overrun`_. Complete events drain through the reader,
 tiles, merge and output, and their candidates come out as usual. The drain waits at least two
-cycles, so that ``engine_idle`` has seen the refused beats, and then until ``engine_idle`` is 1.
+cycles and then until ``engine_idle`` is 1.
 The bank gates are then forced open with ``A_MEN`` and ``A_BIST_MEN`` low, and ``A_BIST_EN`` rises
 two cycles later. The gates stay forced open for the whole of BIST mode. The mode becomes active
 three cycles after the edge that changes ``A_BIST_EN``, and the acknowledge level rises one cycle
@@ -651,7 +656,8 @@ full-load figure of the sustained workload.
 
 ``sc_clk`` has its own small tree at the south end of the spine. The only paths between the two
 clocks are the synchronised levels and the qualified hold and read-data registers of the register
-port.
+port. ``sc_clk`` may stop at any time. The ``clk`` domain works on with the register values in
+force, and a transfer finishes once ``sc_clk`` runs again.
 
 Power
 =====

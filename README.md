@@ -65,7 +65,7 @@ sign-off run). The outline figures for the floorplan are:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Event rate | one event every 63 cycles or faster | every 40 cycles (back to back) | sign-off bench, `test=back_to_back` |
-| Latency, last tower beat to last candidate beat | at most 22 cycles (42 at four lanes) | 22 (42 at four lanes, also right after a dropped event) | sign-off bench, `test=workload`; `tests/four_lanes.sh` (workload, back_to_back, framing) |
+| Latency, last tower beat to last candidate beat | at most 22 cycles (42 at four lanes) | 22 (42 at four lanes with complete events' last beats at least 60 cycles apart, also with a dropped partial event between them) | sign-off bench, `test=workload`; `tests/four_lanes.sh` (workload, back_to_back, framing) |
 | Seed positions per tile per cycle | 4 to 6 | 6 | tile-synth-1 |
 | Tile cells (plan: about 17,000) | | 15,290 synthesised, 17,409 placed | tile-synth-1, tile-route-5 |
 | Top's own cells (plan: about 12,000) | | 12,327 at the first synthesis | tile-synth-1 record |
