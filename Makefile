@@ -26,6 +26,8 @@ ci:
 	  tile-floorplan '$(MAKE) tile-check-floorplan tile-check-floorplan-fails TILE_CHECK_DB=$(TILE_GPL_DB)' \
 	  tile-early 'signoff run signoff/iso_tile.toml --early $(TILE_GPL_DB) --out build/ci/tile_early' \
 	  top-flow '$(MAKE) top-place TOP_WORK=$(BUILD)/ci/top' \
+	  top-flow-check '$(MAKE) top-ci top-ci-fails TOP_WORK=$(BUILD)/ci/top' \
+	  top-floorplan '$(MAKE) top-check-floorplan top-check-floorplan-fails TOP_WORK=$(BUILD)/ci/top' \
 	  top-early 'signoff run signoff/iso_engine.toml --early $(TOP_CI_DB) --out build/ci/top_early' \
 	  four-state '$(MAKE) four-state four-state-fails' \
 	  clock-gating '$(MAKE) clock-gating' \
@@ -67,6 +69,7 @@ signoff:
 	  top-gds:tile-build,top-route '$(MAKE) top-gds' \
 	  'top-signoff:top-gds|tile-signoff' 'signoff run signoff/iso_engine.toml -j 8 --out $(SIGNOFF_OUT)/iso_engine' \
 	  scan-flush:tile-build,top-gds '$(MAKE) scan-flush scan-flush-top' \
+	  top-floorplan:top-gds '$(MAKE) top-check-floorplan TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb' \
 	  topmetal2:top-gds '$(MAKE) topmetal2-spacing' \
 	  strict-antenna:tile-build,top-gds '$(MAKE) strict-antenna' \
 	  'idle-power:tile-build,top-gds|top-signoff' '$(MAKE) idle-power' \

@@ -159,6 +159,53 @@ top-eco: $(TOP_ECO)/5_route.odb
 top-gds: $(TOP_FINAL)/6_final.gds
 top-picture: $(TOP_WORK)/iso_engine_placed.png
 
+# Floorplan, pin, macro, scan and layer targets, and the flow check, on the
+# placed top
+TOP_OPENROAD = openroad -exit -no_init -threads 8
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+TOP_CHECK_BAD = $(TOP_WORK)/check
+TOP_FLOORPLAN_CHECK = CHECK_LEVEL=iso_engine $(TOP_OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+TOP_ROUTING_LAYER = $$($(TOP_FLOW_MAKE) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
+TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $$($(TOP_FLOW_MAKE) print-ADDITIONAL_SLOW_LIBS | sed -n 's/^ADDITIONAL_SLOW_LIBS: //p')
+
+.PHONY: top-check-floorplan top-check-floorplan-fails top-ci top-ci-fails
+top-check-floorplan: $(TOP_CHECK_DB)
+	CHECK_DB=$< CHECK_MAX_ROUTING_LAYER=$(TOP_ROUTING_LAYER) $(TOP_FLOORPLAN_CHECK)
+
+$(TOP_CHECK_BAD)/floorplan_faults.odb $(TOP_CHECK_BAD)/turned_sram.odb &: $(TOP_CHECK_DB) $(ROOT)/tests/cases/make_bad_top.tcl
+	CHECK_DB=$< CHECK_BAD_DIR=$(TOP_CHECK_BAD) $(TOP_OPENROAD) $(ROOT)/tests/cases/make_bad_top.tcl
+
+# The check must reject each fault of the copy, and the flow's signal layers
+# set to TopMetal2, and nothing else.
+TOP_FLOORPLAN_FAULTS = outline pins pins_north macro_orientation halo plain_channels routing_setting \
+  supply_pins_VDD chain_scan_in[0] chain_scan_in[3]
+top-check-floorplan-fails: $(TOP_CHECK_BAD)/floorplan_faults.odb
+	if CHECK_DB=$< CHECK_MAX_ROUTING_LAYER=TopMetal2 $(TOP_FLOORPLAN_CHECK) > $(TOP_CHECK_BAD)/floorplan_faults.log 2>&1; then \
+	  cat $(TOP_CHECK_BAD)/floorplan_faults.log; echo "check_floorplan passed a top with faults"; exit 1; \
+	fi
+	test "$$(grep '^FAIL ' $(TOP_CHECK_BAD)/floorplan_faults.log | cut -d: -f1 | sort | tr '\n' ' ')" = \
+	  "$$(set -f; for item in $(TOP_FLOORPLAN_FAULTS); do echo "FAIL $$item"; done | sort | tr '\n' ' ')"
+	@echo "check_floorplan rejected each fault of the top, as it must"
+
+# The flow check reads each sign-off mode's constraints. The flow's own SDC
+# sets a false path from test_mode, which leaves the tiles' test_mode pins
+# without a check, while both modes hold test_mode by case analysis.
+top-ci: $(TOP_CHECK_DB)
+	for mode in func shift; do \
+	  CHECK_DB=$< CHECK_SDC=$(ROOT)/constraints/iso_engine_$$mode.sdc CHECK_LIBS="$(TOP_CHECK_LIBS)" \
+	    $(TOP_OPENROAD) $(ROOT)/scripts/check_flow.tcl || exit 1; \
+	done
+
+# The flow check must reject a top with an SRAM turned by 90 degrees
+top-ci-fails: $(TOP_CHECK_BAD)/turned_sram.odb
+	if CHECK_DB=$< CHECK_SDC=$(ROOT)/constraints/iso_engine_func.sdc CHECK_LIBS="$(TOP_CHECK_LIBS)" \
+	    $(TOP_OPENROAD) $(ROOT)/scripts/check_flow.tcl > $(TOP_CHECK_BAD)/turned_sram.log 2>&1; then \
+	  cat $(TOP_CHECK_BAD)/turned_sram.log; echo "check_flow passed a top with a turned SRAM"; exit 1; \
+	fi
+	grep -q "^FAIL macros: .* except: u_bank_2/u_sram_hi/u_macro$$" $(TOP_CHECK_BAD)/turned_sram.log
+	@echo "check_flow rejected the top with a turned SRAM, as it must"
+
 # Capacitance per routing layer fitted to the final layout's extraction, for
 # LAYER_RC_CAPACITANCE in config.mk (scripts/layer_rc_fit.py); not part of
 # the build

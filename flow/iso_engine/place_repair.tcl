@@ -24,6 +24,9 @@ report_wns
 report_worst_slack -max
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 \
   > $::env(REPORTS_DIR)/3_place_setup.rpt
+# The flow connects the supplies of the cells that it adds only from the
+# tree stage on, so the placed database gets them here for the CI checks.
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/3_place.odb
 
 # One line per endpoint: slack, logic cells, buffers, cell and wire delay

@@ -121,7 +121,10 @@ It runs the model's unit tests, the scan tracer's unit tests, the vector check, 
 test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-lane test,
 the tile's flow through global placement with its flow checks, the floorplan check (and its
 deliberate failure on a bad tile), `signoff run --early` on the placed tile, the top's flow through
-placement on the tile's committed views (`views/iso_tile`) and `signoff run --early` on it, the
+placement on the tile's committed views (`views/iso_tile`), its flow check with each sign-off
+mode's constraints and its floorplan check (outline, pin sides, macro orientation, keep-outs, scan
+chains and their clocks, routing and supply layers), each with its deliberate failure on a bad copy
+of the placed top, `signoff run --early` on it, the
 four-state reset simulation and the clock-gating test with their deliberate failures, and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
 passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone took about
