@@ -149,6 +149,18 @@ that measures them.
      -
      -
      - top_route.rst
+   * - top-place-12
+     - iso_engine
+     - placement with setup repair at commit 81f2cf6 (supplies of added cells connected before the
+       placed database is written), then the tree; floorplan check 22 of 22 and flow check in both
+       modes pass; tree identical to the one built without the connection
+     - -0.04 placed, -0.08 after the tree
+     - -0.22 placed, -0.10 after the tree
+     - +0.05 (fast, after the tree)
+     -
+     -
+     -
+     - top_placement.rst
    * - top-route-1
      - iso_engine
      - detailed routing, stopped (not converging)

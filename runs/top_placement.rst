@@ -80,3 +80,45 @@ tower_valid input into the sequencer (-2.6 to -3.6 ns). The plan's
 one-cycle paths are met: row register to SRAM data in +0.75 ns, SRAM data
 out to read register +0.90 ns, read register to tile input +1.37 ns.
 runs/iso_engine_placed.png showed this placement; it now shows top-route-11's (top_closure.rst).
+
+Floorplan and flow checks on the placed top (top-place-12)
+----------------------------------------------------------
+
+The top's placement, built again at commit 81f2cf6 as CI builds it, was held to the top's
+targets by ``make top-check-floorplan`` and to the flow check by ``make top-ci``. The first
+flow check, on the placement from the commit before, failed twice::
+
+    FAIL constrained: check_setup found 1 kinds of problem: Warning: There are 6 unconstrained endpoints.
+    FAIL supply_pins: 13742 cell supply pins on no net: unit_buffer_1952/VDD unit_buffer_1952/VSS ...
+
+The six endpoints are the tiles' ``test_mode`` pins, behind the flow SDC's false path from
+``test_mode``. The flow check now reads the func and shift constraints, in which ``test_mode`` is a
+case-analysis constant, and neither reports an unconstrained endpoint. The supply pins belong to
+the cells that placement adds after the power grid (port, unit and repair buffers, scan buffers),
+which the flow connects only from the tree stage on. ``place_repair.tcl`` now connects them before
+it writes the placed database. We compared the two builds instance by instance and net by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Without the connection
+     - With it
+   * - 3_place.odb
+     - 13,742 supply pins on no net
+     - all connected; every instance, location and signal net the same
+   * - 4_cts.odb
+     - WNS -0.08 ns, TNS -0.10 ns, hold +0.05 ns
+     - identical in every instance, location and net, and in these figures
+
+The floorplan check then passes all 22 checks, among them::
+
+    PASS pins: 375 of 375 signal pins on their edges (26 cand_* east, 1 clk south, 39 reg_* south, ...)
+    PASS macro_orientation: 6 */u_sram_lo/* in MX or R180, 6 */u_sram_hi/* in R0 or MY, 6 u_tile_* in R0 or MY
+    PASS halo: 604 rows and 34722 placed cells kept 2.0 um from 18 macros
+    PASS chain_scan_in[1]: scan_in[1] to scan_out[1] through 542 scan flops and the macro chains u_tile_0/scan_out[0], u_tile_0/scan_out[1] on clk
+
+The failing copy of the placed top (``tests/cases/make_bad_top.tcl``) fails exactly its ten
+faults: outline, pins, north edge, lo orientation, halo, plain channels, the routing setting given
+as TopMetal2, VDD's supply layers, chain 0's clock and chain 3's break. The copy with an SRAM turned
+R90 fails the flow check's macros item. The compared builds were not routed.

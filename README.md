@@ -140,6 +140,7 @@ passed and failed steps. `.ci/run` installs what it needs and calls it; a clean 
 | `make tile-picture` | the small picture of the routed tile in `runs/` |
 | `make top-place` | the top through placement and its setup repair (`build/iso_engine`) |
 | `make top-groute` | a trial global route of the placed top, with its overflow by region |
+| `make tile-ci`, `make top-ci`, `make tile-check-floorplan`, `make top-check-floorplan` | the flow check and the floorplan and scan targets on each level's placement (`TILE_CHECK_DB`, `TOP_CHECK_DB` name another database); the top's have `-fails` targets, the tile's floorplan check too |
 | `make top-gds` | the top through the clock tree, global and detailed routing, fill and GDS; `make top-eco` runs the timing ECO's four stages on the routed top (flow variant `eco`), and `TOP_FINAL_VARIANT=eco` finishes its result instead |
 | `make top-routed-picture` | the small picture of the routed top in `runs/` |
 | `make top-views`, `make handoff`, `make handoff-check` | the top's LEF and Liberty at each corner; the hand-off set of both levels with its manifest in `build/handoff`, and its views checked against the layout (`doc/handoff.rst`) |
