@@ -127,8 +127,8 @@ chains and their clocks, routing and supply layers), each with its deliberate fa
 of the placed top, `signoff run --early` on it, the
 four-state reset simulation and the clock-gating test with their deliberate failures, and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
-passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone took about
-23 minutes.
+passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit 81f2cf6
+took about 26 minutes (19 steps, with a full build running beside it).
 
 ## Building
 
