@@ -118,7 +118,8 @@ The floorplan check then passes all 22 checks, among them::
     PASS halo: 604 rows and 34722 placed cells kept 2.0 um from 18 macros
     PASS chain_scan_in[1]: scan_in[1] to scan_out[1] through 542 scan flops and the macro chains u_tile_0/scan_out[0], u_tile_0/scan_out[1] on clk
 
-The failing copy of the placed top (``tests/cases/make_bad_top.tcl``) fails exactly its ten
-faults: outline, pins, north edge, lo orientation, halo, plain channels, the routing setting given
-as TopMetal2, VDD's supply layers, chain 0's clock and chain 3's break. The copy with an SRAM turned
+The failing copy of the placed top (``tests/cases/make_bad_top.tcl``) fails exactly the ten
+checks of its faults: outline, pins, north edge, lo orientation, halo, plain channels, the routing
+setting given as TopMetal2, VDD's supply layers, chain 0 (a flop on ``clk``, and its last flop
+named as a synchroniser's first stage) and chain 3's break. The copy with an SRAM turned
 R90 fails the flow check's macros item. The compared builds were not routed.

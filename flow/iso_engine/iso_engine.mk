@@ -177,7 +177,8 @@ $(TOP_CHECK_BAD)/floorplan_faults.odb $(TOP_CHECK_BAD)/turned_sram.odb &: $(TOP_
 	CHECK_DB=$< CHECK_BAD_DIR=$(TOP_CHECK_BAD) $(TOP_OPENROAD) $(ROOT)/tests/cases/make_bad_top.tcl
 
 # The check must reject each fault of the copy, and the flow's signal layers
-# set to TopMetal2, and nothing else.
+# set to TopMetal2, and nothing else. Chain 0 carries two faults, a flop on clk
+# and an end on a synchroniser's first stage.
 TOP_FLOORPLAN_FAULTS = outline pins pins_north macro_orientation halo plain_channels routing_setting \
   supply_pins_VDD chain_scan_in[0] chain_scan_in[3]
 top-check-floorplan-fails: $(TOP_CHECK_BAD)/floorplan_faults.odb
@@ -186,6 +187,7 @@ top-check-floorplan-fails: $(TOP_CHECK_BAD)/floorplan_faults.odb
 	fi
 	test "$$(grep '^FAIL ' $(TOP_CHECK_BAD)/floorplan_faults.log | cut -d: -f1 | sort | tr '\n' ' ')" = \
 	  "$$(set -f; for item in $(TOP_FLOORPLAN_FAULTS); do echo "FAIL $$item"; done | sort | tr '\n' ' ')"
+	grep -q "^FAIL chain_scan_in\[0\]: .* on clock 'clk'.*ends on the synchroniser stage " $(TOP_CHECK_BAD)/floorplan_faults.log
 	@echo "check_floorplan rejected each fault of the top, as it must"
 
 # The flow check reads each sign-off mode's constraints. The flow's own SDC

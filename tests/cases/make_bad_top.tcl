@@ -91,4 +91,13 @@ $clock_pin disconnect
 $clock_pin connect $clock_net
 [[$block findInst u_tile_2] findITerm {scan_in[0]}] disconnect
 
+# Chain 0 ending on a flop named as a synchroniser's first stage
+set output_buffer [lindex [[[$block findBTerm {scan_out[0]}] getNet] getITerms] 0]
+foreach iterm [[[[$output_buffer getInst] findITerm A] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set last [$iterm getInst]
+  }
+}
+$last rename [$last getName]_stage_first
+
 write_db $out/floorplan_faults.odb
