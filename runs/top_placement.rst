@@ -123,3 +123,11 @@ checks of its faults: outline, pins, north edge, lo orientation, halo, plain cha
 setting given as TopMetal2, VDD's supply layers, chain 0 (a flop on ``clk``, and its last flop
 named as a synchroniser's first stage) and chain 3's break. The copy with an SRAM turned
 R90 fails the flow check's macros item. The compared builds were not routed.
+
+A make signoff from a clean clone of commit 81f2cf6 (run top-route-22, 8 threads) rebuilt both
+levels with this placement step. The tile signs off again (SIGNOFF PASS, setup +0.182 ns, hold
++0.031 ns). The top's figures are those of top-route-21 (setup -1.0799 ns, hold -0.033 ns at fast,
+73.225 mW), with routing, DRC, LVS, levels, power and IR passing and antenna, slack, clocks and
+electrical open; the floorplan check passes its 22 checks on the final top. Of the checks of our
+own, idle power, scan flush and TopMetal2 spacing pass, flat timing and strict antenna fail as on
+top-route-20 and top-route-21.
