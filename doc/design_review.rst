@@ -97,8 +97,8 @@ Findings
      - Tile 455 x 910 um at 58%, top about 2.17 mm square with a spine of about 350 um, all
        recomputed from the first synthesis.
      - scripts/check_floorplan.tcl in CI on the placed tile (utilization, outline, pin sides, layers,
-       chains) and on the placed top (outline, pin sides, macro orientation, keep-outs, layers,
-       chains), each with a failing case; global-route overflow of the top in runs/
+       chains) and on the placed top (outline, pin sides, macro orientation, keep-outs, macro
+       diodes, layers, chains), each with a failing case; global-route overflow of the top in runs/
    * - R9
      - Macro hold at the slow corner is 1.11 ns on ``A_DIN`` and 1.02 ns on the address at the
        tree's clock slew, not the few picoseconds assumed. An address register beside the pins is

@@ -39,6 +39,9 @@ switch $level {
       }
       halo 2.0
       plain_channel 40.0
+      diode_cell sg13g2_antennanp
+      diode_reach 75.0
+      diode_free_pins {clk A_CLK A_BIST_CLK}
       signal_top_layer Metal5
       supply_pin_layers {TopMetal1 TopMetal2}
       supply_nets {VDD VSS}
@@ -297,6 +300,80 @@ if {[dict exists $targets plain_channel]} {
   }
   report_check plain_channels [expr {[llength $plain] == 0}] \
     "$channels channels between macros, none wider than $limit um without rows[expr {[llength $plain] ? ", except: [lrange $plain 0 9]" : ""}]"
+}
+
+# Macro diodes
+# Each macro input, and each gate that a macro output drives, has a diode on
+# its net within reach, by Manhattan distance. Clock pins are left to the tree.
+# A 75 um branch at the 0.2 um minimum width, joined to its diode only at the
+# far end, is 154 times the smallest gate (0.0975 um2), or 75 times an SRAM
+# input's gate on top of the 41% that the SRAM's own wire takes.
+proc distance {block a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [microns $block [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+if {[dict exists $targets diode_cell]} {
+  set diode_cell [dict get $targets diode_cell]
+  set reach [dict get $targets diode_reach]
+  set free_pins [dict get $targets diode_free_pins]
+  set pins 0
+  set loads 0
+  set missing {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $free_pins} {
+        continue
+      }
+      set diodes {}
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $diode_cell} {
+          set box [[$other getInst] getBBox]
+          lappend diodes [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        incr pins
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list [$macro getName]/[[$iterm getMTerm] getName] [list $x $y]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[[[$load getInst] getMaster] isBlock] || ![$load isInputSignal]
+              || [[[$load getInst] getMaster] getName] eq $diode_cell} {
+            continue
+          }
+          incr loads
+          set box [[$load getInst] getBBox]
+          lappend places [list [[$load getInst] getName]/[[$load getMTerm] getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+      }
+      foreach place $places {
+        lassign $place name point
+        set nearest ""
+        foreach diode $diodes {
+          set gap [distance $block $point $diode]
+          if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
+          }
+        }
+        if {$nearest eq "" || $nearest > $reach} {
+          dict lappend missing [$macro getName] [expr {$nearest eq "" ? "$name (none)" : [format "%s (%.1f um)" $name $nearest]}]
+        }
+      }
+    }
+  }
+  set without {}
+  dict for {name places} $missing {
+    lappend without "[llength $places] at $name: [lrange [lsort $places] 0 2]"
+  }
+  report_check macro_diodes [expr {$pins > 0 && [dict size $missing] == 0}] \
+    "$pins macro inputs and $loads gates behind macro outputs with a $diode_cell within $reach um[expr {[dict size $missing] ? ", without one [join $without {, }]" : ""}]"
 }
 
 # Routing layers

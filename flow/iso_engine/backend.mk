@@ -32,9 +32,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.1
 
 # Global route
-# Layer capacities for the SRAM rows, and diodes beside the tiles' inputs and
-# every gate that they drive, since the tile's abstract carries no antenna
-# values.
+# Layer capacities for the SRAM rows. The macros' own diodes go in at
+# placement (macro_antennas.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_groute.tcl
 # Up to two more timing repairs after an incremental route that loses setup
 export GRT_REPAIR_ROUNDS = 2

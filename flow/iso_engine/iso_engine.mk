@@ -29,7 +29,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl mac
   regions.tcl spine_regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
   $(addprefix $(ROOT)/flow/common/, scan.tcl make_tracks.tcl fastroute.tcl)
 TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl) \
+TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl macro_antennas.tcl) \
   $(ROOT)/flow/common/rebuffer_chains.tcl
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chains.tcl) \
   $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_leaf_rows.tcl cts_port_skew.tcl cts_clock_gates.tcl \
@@ -38,7 +38,7 @@ TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_AR
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_repair.tcl global_route_antennas.tcl \
-  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl $(TOP_HOOKS)/tile_antennas.tcl
+  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_ANTENNA_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
@@ -179,8 +179,8 @@ $(TOP_CHECK_BAD)/floorplan_faults.odb $(TOP_CHECK_BAD)/turned_sram.odb &: $(TOP_
 # The check must reject each fault of the copy, and the flow's signal layers
 # set to TopMetal2, and nothing else. Chain 0 carries two faults, a flop on clk
 # and an end on a synchroniser's first stage.
-TOP_FLOORPLAN_FAULTS = outline pins pins_north macro_orientation halo plain_channels routing_setting \
-  supply_pins_VDD chain_scan_in[0] chain_scan_in[3]
+TOP_FLOORPLAN_FAULTS = outline pins pins_north macro_orientation halo plain_channels macro_diodes \
+  routing_setting supply_pins_VDD chain_scan_in[0] chain_scan_in[3]
 top-check-floorplan-fails: $(TOP_CHECK_BAD)/floorplan_faults.odb
 	if CHECK_DB=$< CHECK_MAX_ROUTING_LAYER=TopMetal2 $(TOP_FLOORPLAN_CHECK) > $(TOP_CHECK_BAD)/floorplan_faults.log 2>&1; then \
 	  cat $(TOP_CHECK_BAD)/floorplan_faults.log; echo "check_floorplan passed a top with faults"; exit 1; \
@@ -188,6 +188,8 @@ top-check-floorplan-fails: $(TOP_CHECK_BAD)/floorplan_faults.odb
 	test "$$(grep '^FAIL ' $(TOP_CHECK_BAD)/floorplan_faults.log | cut -d: -f1 | sort | tr '\n' ' ')" = \
 	  "$$(set -f; for item in $(TOP_FLOORPLAN_FAULTS); do echo "FAIL $$item"; done | sort | tr '\n' ' ')"
 	grep -q "^FAIL chain_scan_in\[0\]: .* on clock 'clk'.*ends on the synchroniser stage " $(TOP_CHECK_BAD)/floorplan_faults.log
+	grep -q "^FAIL macro_diodes: .* 1 at u_bank_3/u_sram_lo/u_macro: {u_bank_3/u_sram_lo/u_macro/A_ADDR\[1\] (" $(TOP_CHECK_BAD)/floorplan_faults.log
+	grep -q "^FAIL macro_diodes: .* 1 at u_tile_4: {u_tile_4/scan_en (" $(TOP_CHECK_BAD)/floorplan_faults.log
 	@echo "check_floorplan rejected each fault of the top, as it must"
 
 # The flow check reads each sign-off mode's constraints. The flow's own SDC

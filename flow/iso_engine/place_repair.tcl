@@ -1,4 +1,4 @@
-# Setup repair of the placed top, with the clock still ideal
+# Setup repair of the placed top, with the clock still ideal, and the macros' antenna diodes
 #
 # Hold waits for the tree. The paths file lists the worst endpoints with
 # their logic depth, for reading the causes of what is left.
@@ -15,6 +15,7 @@ source $::env(COMMON_FLOW)/rebuffer_chains.tcl
 if {[remove_rebuffer_chains] > 0} {
   repair_timing -setup -repair_tns 100
 }
+source $::env(TOP_FLOW)/macro_antennas.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

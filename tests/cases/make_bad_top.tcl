@@ -1,4 +1,4 @@
-# Copies of the placed top with floorplan, pin, macro, supply and scan faults, for the failing runs of the checks
+# Copies of the placed top with floorplan, pin, macro, diode, supply and scan faults, for the failing runs of the checks
 
 set out $::env(CHECK_BAD_DIR)
 file mkdir $out
@@ -99,5 +99,32 @@ foreach iterm [[[[$output_buffer getInst] findITerm A] getNet] getITerms] {
   }
 }
 $last rename [$last getName]_stage_first
+
+# No diode at an SRAM input, and a tile input's diode 100 um away toward the tile's middle
+proc pin_diode {block macro pin} {
+  set iterm [[$block findInst $macro] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lassign [[$other getInst] getLocation] dx dy
+      set gap [expr {hypot($dx - $x, $dy - $y)}]
+      if {$nearest eq "" || $gap < $nearest} {
+        set nearest $gap
+        set diode [$other getInst]
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error "no diode on the net of $macro/$pin"
+  }
+  return $diode
+}
+odb::dbInst_destroy [pin_diode $block u_bank_3/u_sram_lo/u_macro {A_ADDR[1]}]
+set diode [pin_diode $block u_tile_4 scan_en]
+set tile_box [[$block findInst u_tile_4] getBBox]
+lassign [$diode getLocation] x y
+set step [expr {$x < ([$tile_box xMin] + [$tile_box xMax]) / 2 ? 100 * $microns : -100 * $microns}]
+$diode setLocation [expr {$x + $step}] $y
 
 write_db $out/floorplan_faults.odb
