@@ -32,6 +32,7 @@ ci:
 	  four-state '$(MAKE) four-state four-state-fails' \
 	  clock-gating '$(MAKE) clock-gating' \
 	  clock-gating-fails '$(MAKE) clock-gating-fails' \
+	  bist-march-fails '$(MAKE) bist-march-fails' \
 	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails' \
 	  strict-antenna-cases '$(MAKE) strict-antenna-fails'
 
@@ -192,10 +193,33 @@ clock-gating:
 
 # The gating check must reject mutant 14, whose six bank clocks run in idle
 clock-gating-fails:
-	python3 tests/cases/make_bank_gate_mutant.py --out $(CLOCK_GATING_BUILD)/mutant_14
+	python3 tests/cases/make_rtl_mutant.py --mutant bank_gate_14 --out $(CLOCK_GATING_BUILD)/mutant_14
 	! tests/clock_gating/run_clock_gating.sh --rtl $(CLOCK_GATING_BUILD)/mutant_14/rtl --build $(CLOCK_GATING_BUILD)/mutant_14/run
 	test "$$(grep -c ' ran at [1-9]' $(CLOCK_GATING_BUILD)/mutant_14/run/vvp.log)" = 6
 	test "$$(grep -c '^bank_clk\[[0-5]\] .* ran at [1-9]' $(CLOCK_GATING_BUILD)/mutant_14/run/vvp.log)" = 6
+
+# The top's bench must reject a March C- that ends after its first element. The
+# mutant's final contents and BIST_FAIL are right, so only its length shows.
+.PHONY: bist-march-fails
+BIST_MARCH_BUILD ?= $(BUILD)/bist_march
+BIST_MARCH_LOG = $(BIST_MARCH_BUILD)/signoff/bench/run.test=regport_bist.log
+bist-march-fails:
+	python3 tests/cases/make_rtl_mutant.py --mutant bist_march_end --out $(BIST_MARCH_BUILD)/mutant
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  rtl = sys.argv[1] + "/rtl"; \
+	  design["files"] = [rtl + name[len("rtl"):] for name in design["files"]]; \
+	  design["inc"] = [rtl]; \
+	  design["bench"]["inc"] = [rtl]; \
+	  design["bench"]["plusargs"] = ["+test=regport_bist"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	  $(BIST_MARCH_BUILD)/mutant $(BIST_MARCH_BUILD)/design.json
+	set -o pipefail; ! signoff run signoff/iso_engine.toml -D design_json=$(BIST_MARCH_BUILD)/design.json -j 4 \
+	  --only design,bench --out $(BIST_MARCH_BUILD)/signoff | tee $(BIST_MARCH_BUILD)/signoff.log
+	grep -q '^PASS  design' $(BIST_MARCH_BUILD)/signoff.log
+	grep -q '^BENCH FAIL$$' '$(BIST_MARCH_LOG)'
+	grep -q 'March C-: done seen .* before 645 clk cycles' '$(BIST_MARCH_LOG)'
+	! grep '^ERROR' '$(BIST_MARCH_LOG)' | grep -v 'March C-: '
 
 include flow/common/stamps.mk
 include flow/iso_tile/iso_tile.mk

@@ -79,8 +79,8 @@ Findings
      - serious
      - Compare beside each read register against the expected word, with one sticky fail bit per
        macro, so twelve wires return. March C- runs on all macros in parallel.
-     - regport_bist (March C- passes on clean macros, a read-compare against a changed pattern
-       sets all twelve fail bits)
+     - regport_bist (March C- passes on clean macros and stays busy for its 645 cycles, a
+       read-compare against a changed pattern sets all twelve fail bits), ``make bist-march-fails``
    * - R7
      - Counted at the ports, bus cycle to bus cycle, the latency is 22 and not 21. The planned
        spare cycle does not exist.

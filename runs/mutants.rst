@@ -1,5 +1,5 @@
-Mutant survivors of the function checks (mutants-1 and mutants-2)
-==================================================================
+Mutant survivors of the function checks (mutants-1 to mutants-3)
+=================================================================
 
 The function checks of both levels (``signoff run ... --only lock,design,bench,coverage,mutants
 -j 6``) were run on commit 54c53f0 (mutants-1) and again with the tile's own bench added
@@ -9,6 +9,8 @@ so are the five survivors. None of them can be caught by a legal input sequence 
 its level. Tile mutants 8, 12 and 103 change nothing at the tile's ports for such inputs. Top
 mutant 106 breaks a rule of the tile's interface that the top never exercises, and the tile's new
 bench checks that rule. Top mutant 14 breaks the idle clock gating, which no port can show.
+Mutants-3 repeated the top's checks at 4 threads with the March C- timing described below, on
+commit 693b11c with the new check in the bench, and gave the same figures and the same two survivors.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +27,11 @@ bench checks that rule. Top mutant 14 breaks the idle clock gating, which no por
      - 14, 106
    * - top
      - mutants-2
+     - 29
+     - 19
+     - 14, 106
+   * - top
+     - mutants-3
      - 29
      - 19
      - 14, 106
@@ -70,9 +77,9 @@ and the leaf clocks of the row halves, the bank command and read registers and t
 Each clock must rise at every edge for which the specification's clocking and latency tables open
 its gate, and no clock may rise in idle. An idle stretch starts at the edge after the last such
 window, or at the fourth edge after ``rst_n`` rises. ``make clock-gating-fails`` writes a copy of
-the RTL with the mutant's change (``tests/cases/make_bank_gate_mutant.py``) and passes only when
-the check fails on that copy with exactly the six bank clocks running in idle. Both targets are
-steps of ``make ci``. Run clock-gating-1 on commit 2c88a43 gave:
+the RTL with the mutant's change (``tests/cases/make_rtl_mutant.py --mutant bank_gate_14``) and
+passes only when the check fails on that copy with exactly the six bank clocks running in idle.
+Both targets are steps of ``make ci``. Run clock-gating-1 on commit 2c88a43 gave:
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +192,77 @@ register follows the new history, but nothing reads it then.
 Each of the three changes, made in a copy of the tile RTL, passes the tile unit test at six lanes
 with seeds 1 and 2 (545 and 526 events) and the tile's new sign-off bench.
 
+March C- cut short
+------------------
+
+::
+
+    rtl/bist_sequencer.sv:116
+    real:    end else if (element == 3'd5) begin
+    mutant:  end else if (!(element == 3'd5)) begin
+
+This mutant is not among the sign-off's drawn mutants. With it the
+sequencer goes to its idle tail at the end of the first element, up(w0), instead of the sixth. The
+command is then done about 69 ``clk`` cycles after it starts instead of 645, and no read is ever
+compared. On clean macros both versions leave the background pattern in every word and BIST_FAIL
+at 0, so the only difference at the ports is how long STATUS shows ``bist_busy``. The testbench
+used to wait for ``bist_done`` and then read BIST_FAIL, and every CI step passed on the mutant.
+
+regport_bist now times the first March C- from the rise of ``reg_req`` on the BIST_COMMAND write.
+The March takes 640 accesses and five idle cycles, and it can only start after that request has
+crossed the synchroniser. A STATUS read requested 600 cycles after ``reg_req`` is sampled well
+inside the accesses and must show busy and not done. The read that first shows done cannot be
+acknowledged sooner than 645 cycles after ``reg_req`` (4605.3 ns at 7.14 ns). That bound holds
+for any synchroniser delay, and the busy read leaves about 40 cycles for its request to cross, so
+neither check can fail on the real RTL. The testbench prints the time it measures, which on the
+real RTL was::
+
+    March C-: done seen 4975.0 ns (696.8 clk cycles) after the command's reg_req rose (at least 4605.3 ns)
+
+The 52 cycles over 645 are the start behind the synchroniser, the interval between STATUS reads
+and the acknowledge of the last one.
+
+``make bist-march-fails`` writes a copy of the RTL with the change
+(``tests/cases/make_rtl_mutant.py --mutant bist_march_end``) and a design description whose files
+point at the copy and whose bench runs only regport_bist. It runs
+``signoff run --only design,bench`` on it and passes only when that run fails with the length
+message and no other error. It is a step of ``make ci`` after ``clock-gating-fails``. The same
+script now writes mutant 14 for ``make clock-gating-fails``, which still passes. Run bist-march-1,
+on commit 693b11c with the new check in the bench, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Command
+     - Result
+     - Run time
+   * - design
+     - ``signoff run ... --only lock,design,bench -j 4``
+     - PASS, 10 of 10 bench runs
+     - 2 min 26 s
+   * - mutant bist_march_end, testbench of 693b11c
+     - ``signoff run ... --only design,bench``, regport_bist alone
+     - PASS, so ``make bist-march-fails`` would fail
+     - 2 min 29 s
+   * - mutant bist_march_end
+     - ``make bist-march-fails``
+     - regport_bist FAIL with 2 errors, so the target passes
+     - 2 min 19 s
+   * - mutant 14
+     - ``make clock-gating-fails``
+     - gating check FAIL on the six bank clocks, so the target passes
+     - 1.9 s
+
+::
+
+    ERROR at 25741.200 ns: March C-: STATUS 000d at 4300.0 ns after the command's reg_req, busy expected until at least 4605.3 ns
+    ERROR at 25741.200 ns: March C-: done seen 4425.0 ns after the command's reg_req rose, before 645 clk cycles (4605.3 ns)
+
+Most of each bench step's time is the Verilator build. The gate-level runs
+(``--only design,bench,gatesim``) could not be made, because no synthesised or final netlist of
+the top was in the build folder, so the new check has not yet run on gates.
+
 Run time
 --------
 
@@ -192,11 +270,13 @@ The top's inputs did not change. The tile's extra bench adds one Verilator build
 and mutant checks, which runs beside the build of the top's bench and ends within seconds of it,
 and about 0.02 s to each mutant run. The tile's function checks took 6 min 1 s in mutants-1 and
 7 min 13 s in mutants-2, and the top's took 9 min 14 s and 8 min 7 s with the same inputs, on a
-machine shared with other jobs. The differences come from that load.
+machine shared with other jobs. The differences come from that load. Mutants-3 took 10 min 32 s
+at 4 threads.
 
 Left open
 ---------
 
 Top mutant 14 stays a survivor of the sign-off, because its only effect is clock activity inside
 the engine and the function checks cannot see it. ``make clock-gating`` catches it in RTL
-simulation. Idle power of a netlist with the bank gates held open has not been measured.
+simulation. Idle power of a netlist with the bank gates held open has not been measured. The
+March C- timing in regport_bist has not been run on a netlist.

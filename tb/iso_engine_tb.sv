@@ -1235,6 +1235,9 @@ module iso_engine_tb;
     int low_count;
     int high_count;
     logic [15:0] beats;
+    real command_ns;
+    real took;
+    real limit;
     junk_idle = 1'b1;
 
     // Reset values, then every register written and read back
@@ -1295,9 +1298,27 @@ module iso_engine_tb;
     // March C- on clean macros
     write_reg(ADDR_BIST_PATTERN, 16'h5A3C, 40);
     write_reg(ADDR_BIST_COMMAND, COMMAND_MARCH, 40);
+    command_ns = req_rise_ns;
     read_reg(ADDR_STATUS, status);
     if (!status[1] || status[2]) fail($sformatf("STATUS %h just after March C- started", status));
-    wait_bist_done("March C-", status);
+
+    // March C- length
+    // The command starts a few clk edges after its reg_req rose and then runs 640 accesses and
+    // five idle cycles. A STATUS read requested 600 cycles after reg_req is sampled long before
+    // the end, and a read can only show done once 645 whole cycles have passed since reg_req.
+    limit = 645 * period_ns;
+    while ($realtime < command_ns + 600 * period_ns) @(posedge clk);
+    read_reg(ADDR_STATUS, status);
+    if (!status[1] || status[2])
+      fail($sformatf("March C-: STATUS %h at %0.1f ns after the command's reg_req, busy expected until at least %0.1f ns",
+                     status, req_rise_ns - command_ns, limit));
+    if (status[1] || !status[2]) wait_bist_done("March C-", status);
+    took = ack_rise_ns - command_ns;
+    $display("March C-: done seen %0.1f ns (%0.1f clk cycles) after the command's reg_req rose (at least %0.1f ns)",
+             took, took / period_ns, limit);
+    if (took < limit)
+      fail($sformatf("March C-: done seen %0.1f ns after the command's reg_req rose, before 645 clk cycles (%0.1f ns)",
+                     took, limit));
     expect_reg(ADDR_STATUS, STATUS_MODE | STATUS_DONE, STATUS_MODE | STATUS_BUSY | STATUS_DONE, "STATUS after March C-");
     expect_reg(ADDR_BIST_FAIL, 16'h0000, 16'hFFFF, "March C- on clean macros");
 

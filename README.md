@@ -125,10 +125,13 @@ placement on the tile's committed views (`views/iso_tile`), its flow check with 
 mode's constraints and its floorplan check (outline, pin sides, macro orientation, keep-outs, scan
 chains and their clocks, routing and supply layers), each with its deliberate failure on a bad copy
 of the placed top, `signoff run --early` on it, the
-four-state reset simulation and the clock-gating test with their deliberate failures, and the TopMetal2 spacing and strict
+four-state reset simulation and the clock-gating test with their deliberate failures, the top's
+bench on a copy of the RTL whose March C- ends early (`bist-march-fails`, about 2.5 minutes in
+run bist-march-1), and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
 passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit 81f2cf6
-took about 26 minutes (19 steps, with a full build running beside it).
+took about 26 minutes (19 steps, with a full build running beside it), before `bist-march-fails`
+was added.
 
 ## Building
 
@@ -145,7 +148,7 @@ took about 26 minutes (19 steps, with a full build running beside it).
 | `make top-routed-picture` | the small picture of the routed top in `runs/` |
 | `make top-views`, `make handoff`, `make handoff-check` | the top's LEF and Liberty at each corner; the hand-off set of both levels with its manifest in `build/handoff`, and its views checked against the layout (`doc/handoff.rst`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff run` on each, then the checks of our own |
-| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `strict-antenna`, `four-state`, `clock-gating` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input |
+| `make flat-timing`, `scan-flush`, `scan-flush-top`, `idle-power`, `topmetal2-spacing`, `strict-antenna`, `four-state`, `clock-gating` | the checks of our own; each has a `-fails` target that shows it rejecting a bad input, and `make bist-march-fails` shows the bench rejecting a March C- cut short |
 
 Each stage is redone when the content of its inputs changes (`flow/common/stamps.mk`), not their
 dates. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
