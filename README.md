@@ -122,16 +122,15 @@ test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, th
 the tile's flow through global placement with its flow checks, the floorplan check (and its
 deliberate failure on a bad tile), `signoff run --early` on the placed tile, the top's flow through
 placement on the tile's committed views (`views/iso_tile`), its flow check with each sign-off
-mode's constraints and its floorplan check (outline, pin sides, macro orientation, keep-outs, scan
+mode's constraints and its floorplan check (outline, pin sides, macro orientation, keep-outs, macro diodes, scan
 chains and their clocks, routing and supply layers), each with its deliberate failure on a bad copy
 of the placed top, `signoff run --early` on it, the
 four-state reset simulation and the clock-gating test with their deliberate failures, the top's
 bench on a copy of the RTL whose March C- ends early (`bist-march-fails`, about 2.5 minutes in
 run bist-march-1), and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
-passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit 81f2cf6
-took about 26 minutes (19 steps, with a full build running beside it), before `bist-march-fails`
-was added.
+passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit 415eedc
+took about 24 minutes (20 steps, with a full build running beside it).
 
 ## Building
 
