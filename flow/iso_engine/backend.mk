@@ -49,6 +49,11 @@ export GRT_ANTENNA_MARGIN = 30
 # and release-1.0 came out of global route with 212 nets over the ratio.
 # The nets over the ratio stay open in sign-off's antenna check.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router stops after 17 passes, the last of them its first pass on
+# stubborn tiles, and cleanup rounds (route_cleanup.tcl) route the nets that
+# its report still names. On top-route-23 the 83 violations left at pass 13
+# stood through the two passes after it, at about eight minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 17
 
 # Timing ECO on the routed database (eco_repair.tcl and the stages after it,
 # in the flow variant eco)

@@ -70,6 +70,11 @@ $(TOP_STAMPS)/grt.sha256: FORCE
 $(TOP_STAMPS)/route.sha256: FORCE
 	@$(call top_hash,,$(TOP_ROUTE_SETTINGS))
 
+$(TOP_STAMPS)/route_cleanup.sha256: FORCE
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,route_cleanup.tcl eco_common.tcl) \
+	  $(ROOT)/flow/common/fastroute.tcl,ECO_ROUTE_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED OR_K VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER \
+	  DISABLE_VIA_GEN)
+
 $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
 
@@ -119,8 +124,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha256
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_guides.tcl RUN_LOG_NAME_STEM=5_1_grt_guides
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_detours.tcl RUN_LOG_NAME_STEM=5_1_grt_detours
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
+# The router's result is kept as 5_2_route_drt.odb, with its last report, and
+# the cleanup rounds write 5_2_route.odb.
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+	cp $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/base/5_route_drc.rpt \
+	  $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/base/5_route_drt_drc.rpt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_STAMPS)/route_cleanup.sha256
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,0 +1,35 @@
+# Cleanup rounds on the detailed router's result
+#
+# Violations that the router leaves after its guide passes stay through the
+# rest: on top-route-23 the 83 shorts and spacing faults left after pass 13
+# were all still there after pass 15, and on top-route-18's ECO the 18 shorts
+# left after pass 11 were there after 64. The nets that the router's last
+# report names lose their wires and are routed again among the kept wires, as
+# in the timing ECO (eco_cleanup). A net in a violation with a macro gets new
+# guides first.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TOP_FLOW)/eco_common.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Same router options as the flow's detailed route
+set report $::env(REPORTS_DIR)/5_route_cleanup_drc.rpt
+file copy -force $::env(REPORTS_DIR)/5_route_drt_drc.rpt $report
+set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+
+set left [eco_cleanup $route_args $report]
+if {![design_is_routed]} {
+  error "Route cleanup: the design has unrouted nets"
+}
+if {$left > 0} {
+  puts "Route cleanup: $left signal nets are still in violations (see $report)"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
