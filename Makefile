@@ -153,12 +153,20 @@ topmetal2-spacing-fails:
 
 # Antennas on the tile's and the top's final GDS, with a diode counted only
 # from the metal that joins it. Both levels run even when the first fails.
+# The top's gates over the ratio are then counted by the macro that holds
+# them: a gate inside an SRAM or a tile sits behind one of its input pins.
 .PHONY: strict-antenna strict-antenna-fails
 STRICT_ANTENNA = $(BUILD)/strict_antenna
 strict-antenna:
 	status=0; \
 	scripts/strict_antenna.sh $(TILE_RESULTS)/6_final.gds iso_tile $(STRICT_ANTENNA)/iso_tile || status=1; \
-	scripts/strict_antenna.sh $(TOP_FINAL)/6_final.gds iso_engine $(STRICT_ANTENNA)/iso_engine || status=1; \
+	scripts/strict_antenna.sh $(TOP_FINAL)/6_final.gds iso_engine $(STRICT_ANTENNA)/iso_engine; \
+	top=$$?; \
+	test $$top -eq 0 || status=1; \
+	if [ $$top -le 1 ]; then \
+	  $(PYTHON_EXE) scripts/antenna_gates_by_macro.py $(STRICT_ANTENNA)/iso_engine/antenna.lyrdb \
+	    $(TOP_FINAL)/6_final.gds iso_engine || status=1; \
+	fi; \
 	exit $$status
 
 # The check must pass a short wire and a diode on Metal1, fail a long wire
