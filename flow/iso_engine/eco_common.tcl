@@ -74,9 +74,15 @@ proc eco_violation_nets {report} {
     set nets {}
     set macro 0
     foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $srcs] {
-      set name [string map {\\ {}} $name]
+      # The report writes a name as the database holds it, where a bus bit
+      # of a port keeps its escapes (row\[224\]), and an instance path may
+      # come with escapes that the database lacks
+      set plain [string map {\\ {}} $name]
       if {$kind eq "inst"} {
         set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $plain]
+        }
         if {$inst eq "NULL"} {
           error "ECO: the violation report names instance $name, which the block lacks"
         }
@@ -85,10 +91,13 @@ proc eco_violation_nets {report} {
       }
       set net [$block findNet $name]
       if {$net eq "NULL"} {
+        set net [$block findNet $plain]
+      }
+      if {$net eq "NULL"} {
         error "ECO: the violation report names net $name, which the block lacks"
       }
       if {![$net isSpecial]} {
-        lappend nets $name
+        lappend nets [$net getName]
       }
     }
     lappend names {*}$nets
