@@ -54,6 +54,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # its report still names. On top-route-23 the 83 violations left at pass 13
 # stood through the two passes after it, at about eight minutes a pass.
 export DETAILED_ROUTE_END_ITERATION = 17
+# Each cleanup round's routing stops after 10 passes: after reading the
+# routed database back the router first finds some hundred faults of its own
+# wires, which it clears in about four passes.
+export ROUTE_CLEANUP_END_ITERATION = 10
 
 # Timing ECO on the routed database (eco_repair.tcl and the stages after it,
 # in the flow variant eco)

@@ -4,9 +4,11 @@
 # rest: on top-route-23 the 83 shorts and spacing faults left after pass 13
 # were all still there after pass 15, and on top-route-18's ECO the 18 shorts
 # left after pass 11 were there after 64. The nets that the router's last
-# report names lose their wires and are routed again among the kept wires, as
-# in the timing ECO (eco_cleanup). A net in a violation with a macro gets new
-# guides first.
+# report names get new guides from a global route of only those nets
+# (eco_reguide) and are routed again among the kept wires, then the cleanup
+# rounds of the timing ECO follow (eco_cleanup). On their old guides the 19
+# nets of top-route-24's corner at tile 1 went back to 39 violations, which
+# stayed through passes of ten minutes each.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/eco_common.tcl
@@ -16,7 +18,7 @@ set_propagated_clock [all_clocks]
 # Same router options as the flow's detailed route
 set report $::env(REPORTS_DIR)/5_route_cleanup_drc.rpt
 file copy -force $::env(REPORTS_DIR)/5_route_drt_drc.rpt $report
-set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ROUTE_CLEANUP_END_ITERATION)]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -24,6 +26,11 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 
+set names [lindex [eco_violation_nets $report] 0]
+if {[llength $names] > 0} {
+  puts "Route cleanup: new guides for [llength $names] nets in violations"
+  eco_reguide $names
+}
 set left [eco_cleanup $route_args $report]
 if {![design_is_routed]} {
   error "Route cleanup: the design has unrouted nets"
