@@ -259,9 +259,9 @@ on commit 693b11c with the new check in the bench, gave:
     ERROR at 25741.200 ns: March C-: STATUS 000d at 4300.0 ns after the command's reg_req, busy expected until at least 4605.3 ns
     ERROR at 25741.200 ns: March C-: done seen 4425.0 ns after the command's reg_req rose, before 645 clk cycles (4605.3 ns)
 
-Most of each bench step's time is the Verilator build. The gate-level runs
-(``--only design,bench,gatesim``) could not be made, because no synthesised or final netlist of
-the top was in the build folder, so the new check has not yet run on gates.
+Most of each bench step's time is the Verilator build. The new check runs on gates in the
+sign-off's gate simulation: on top-route-24 ``regport_bist`` passed on both the synthesised and
+the routed netlist. The mutant itself was not run on gates.
 
 Run time
 --------
@@ -278,5 +278,4 @@ Left open
 
 Top mutant 14 stays a survivor of the sign-off, because its only effect is clock activity inside
 the engine and the function checks cannot see it. ``make clock-gating`` catches it in RTL
-simulation. Idle power of a netlist with the bank gates held open has not been measured. The
-March C- timing in regport_bist has not been run on a netlist.
+simulation. Idle power of a netlist with the bank gates held open has not been measured.

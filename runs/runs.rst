@@ -528,3 +528,29 @@ that measures them.
      - 0 router violations, 0 DRC
      -
      - top_closure.rst
+   * - top-route-23
+     - iso_engine
+     - make signoff of commit 415eedc at 8 threads, with a diode beside every macro input and every
+       gate behind a macro output from placement on; detailed routing stood at 83 violations from
+       pass 13 to pass 15 (73 at tile 1's south-east corner) and ended in pass 16 with the session
+     - -0.13 placed; -9.43 at the first full route
+     -
+     -
+     -
+     - 83 router violations when stopped
+     -
+     - top_closure.rst
+   * - top-route-24
+     - iso_engine
+     - top-route-23's global route, detailed routing at 8 threads stopped after 17 passes (19
+       violations, 2 h 25 min), then ``route_cleanup.tcl`` (the 19 nets' new guides, 0 violations
+       after five passes); sign-off: routing, DRC, LVS, levels, power and IR pass, SIGNOFF FAIL on
+       record, open on antenna (192 nets), slack, clocks (155.93 ps on 1 pin) and electrical (28
+       slew, 25 capacitance at slow); strict antenna 497 gates, 2 of them in an SRAM
+     - -1.5679 at sign-off
+     - -37.56
+     - -0.0244 (fast)
+     -
+     - 0 router violations, 0 DRC
+     - 599,790
+     - top_closure.rst

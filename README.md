@@ -24,7 +24,17 @@ far round; top-route-21 routes those again alone (`global_route_detours.tcl`) an
 routing, DRC, LVS, levels, power and IR passing and antenna (250 nets), slack, clocks and
 electrical (31 slew, 18 capacitance misses at slow) open. The timing ECO's
 changed nets now get guides near their paths (eco-18e: -3.34 ns against -17.46 ns), but its
-result still times worse than its base run and is not the final layout. The open targets, each
+result still times worse than its base run and is not the final layout.
+
+top-route-24 (commit 8d6ebca) adds a diode beside every input of a tile or SRAM and every gate
+behind a macro output at placement, and a cleanup stage after detailed routing that gives the
+nets the router leaves in violations new guides and routes them again. It signs off at -1.568 ns
+of setup (TNS -37.56 ns, 88 endpoints in the merge) and -0.024 ns of hold at the fast corner, with
+routing, DRC, LVS, levels, power and IR passing and antenna (192 nets), slack, clocks (155.93 ps on
+1 pin) and electrical (28 slew, 25 capacitance misses at slow) open. The strict antenna check
+still finds 2 gates over the ratio inside bank 0's upper SRAM (694.5 on Metal4) besides 495 in
+standard cells, and the floorplan check finds 55 gates that the repairs after placement put
+behind macro outputs with no diode near them (`runs/top_closure.rst`). The open targets, each
 with its row in `signoff/pending`:
 
 | Target | release-1.0 | top-route-20 | Cause |
@@ -46,7 +56,7 @@ the slow), the scan flush (7 chains) and the TopMetal2 spacing. On top-route-20 
 insertion (4.74 ns) and idle power (8.24% typical, 8.26% slow) are met, and the reset bypass in
 shift misses by 0.105 ns flat (tile 1's control flops).
 
-![Routed top level, run top-route-20](runs/iso_engine_routed.png)
+![Routed top level, run top-route-24](runs/iso_engine_routed.png)
 
 ## RTL freeze
 
@@ -77,7 +87,7 @@ sign-off run). The outline figures for the floorplan are:
 | Top outline | square | 2,336.04 um square (read channel 110 um, bank channel 85 um, spine 541.9 um) | top-route-1 |
 | Top's own cells, with the rank merge | | 25,712 synthesised; 42,514 placed with the tree, repairs and diodes; 107,689 with the tiles | release-1.0, sign-off |
 | Top placement | within 5% of 7.14 ns (-0.36 ns) at the slow corner | density 0.50, cells padded by two sites a side, merge stages in regions by their data flow; WNS -0.04 ns (TNS -0.22 ns) with ideal clocks; densest 50 um bins 0.148 signal pins per um2 | top-route-11 |
-| Top detailed routing | no violations | no violations after 9 passes in 42 min at 8 threads (39,005 after the first pass), without the router's antenna rounds: 236 nets over the antenna ratio; top-route-21, with the detoured nets routed again: 15 passes, 1 h 34 min | top-route-20, top-route-21 |
+| Top detailed routing | no violations | no violations after 9 passes in 42 min at 8 threads (39,005 after the first pass), without the router's antenna rounds: 236 nets over the antenna ratio; top-route-21, with the detoured nets routed again: 15 passes, 1 h 34 min; top-route-24: 17 passes (2 h 25 min) left 19 violations at tile 1's corner, which the cleanup stage routed to none | top-route-20, top-route-21, top-route-24 |
 | Top routing layers | Metal1 to Metal5 for signals | Metal2 to Metal5 only; sign-off's routing and DRC checks pass (release-1.0: 799 nets on TopMetal1 and TopMetal2) | top-route-20, sign-off |
 | Top timing, routed | setup at slow, hold at fast, 5% OCV | setup -1.598 ns (TNS -34.06 ns, 85 endpoints), typical +1.449 ns, fast +2.310 ns; hold -0.174 ns (fast, 61 endpoints), -0.118 ns (typical), -0.047 ns (slow); shift: setup +1.254 ns, hold -0.174 ns (fast); no timing ECO. top-route-21 at sign-off: setup -1.080 ns (TNS -23.13 ns, 73 endpoints), typical +1.409 ns, fast +2.278 ns; hold -0.033 ns (fast, 7 endpoints); shift setup +1.219 ns, hold +0.041 ns | top-route-20 and top-route-21, sign-off |
 | Top timing on the flow's extraction at sign-off's RC corners | | built tree -0.22 ns, hold +0.05 ns; routed -1.55 ns (TNS -17.2 ns), hold +0.034 ns | release-1.0 |
