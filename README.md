@@ -139,8 +139,8 @@ four-state reset simulation and the clock-gating test with their deliberate fail
 bench on a copy of the RTL whose March C- ends early (`bist-march-fails`, about 2.5 minutes in
 run bist-march-1), and the TopMetal2 spacing and strict
 antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
-passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit 415eedc
-took about 24 minutes (20 steps, with a full build running beside it).
+passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit feca781
+passed its 20 steps in about 28 minutes.
 
 ## Building
 
