@@ -94,7 +94,8 @@ Abstract
    The pins carry no antenna values. A chip net that ends on a block pin can therefore break the
    antenna rule in the GDS while the router's check passes. The top protects the pins of the tiles
    and the SRAMs the same way, with a diode beside each macro input and each gate that a macro
-   output drives.
+   output drives, except at the pins and gates that the README lists over the ratio or without
+   a diode.
    Obstructions cover each metal layer that the layout uses over its whole extent, from Metal1 to
    TopMetal2 at the top and from Metal1 to Metal5 at the tile, so no chip wiring may run over the
    top.

@@ -34,7 +34,8 @@ routing, DRC, LVS, levels, power and IR passing and antenna (192 nets), slack, c
 1 pin) and electrical (28 slew, 25 capacitance misses at slow) open. The strict antenna check
 still finds 2 gates over the ratio inside bank 0's upper SRAM (694.5 on Metal4) besides 495 in
 standard cells, and the floorplan check finds 55 gates that the repairs after placement put
-behind macro outputs with no diode near them (`runs/top_closure.rst`). The open targets, each
+behind macro outputs with no diode within 75 um and bank 5's lower SRAM `A_BIST_DIN[14]` with its
+diode 210.3 um away (`runs/top_closure.rst`). The open targets, each
 with its row in `signoff/pending`:
 
 | Target | release-1.0 | top-route-20 | Cause |
