@@ -47,7 +47,8 @@ export GRT_ANTENNA_MARGIN = 30
 # the finished wires and routes round them again: on the top a round took
 # over an hour and stood at 75 violations after twelve passes (release-1),
 # and release-1.0 came out of global route with 212 nets over the ratio.
-# The nets over the ratio stay open in sign-off's antenna check.
+# The antenna rounds on the routed nets come after the route cleanup
+# (route_antennas.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The router stops after 17 passes, the last of them its first pass on
 # stubborn tiles, and cleanup rounds (route_cleanup.tcl) route the nets that
@@ -58,6 +59,13 @@ export DETAILED_ROUTE_END_ITERATION = 17
 # routed database back the router first finds some hundred faults of its own
 # wires, which it clears in about four passes.
 export ROUTE_CLEANUP_END_ITERATION = 10
+# Antenna rounds on the cleaned-up route (route_antennas.tcl): a diode beside
+# each pin and gate over the ratio, among them the macros' pins whose diode
+# the route joined above the wire over the ratio, and the changed nets routed
+# again, at most three rounds. On top-route-18's ECO (eco-18b) such rounds
+# went 260 nets over the ratio, 12, 1, then none, in 45 minutes, and
+# sign-off's antenna check found no net over it.
+export ROUTE_ANTENNA_ROUNDS = 3
 
 # Timing ECO on the routed database (eco_repair.tcl and the stages after it,
 # in the flow variant eco)

@@ -180,3 +180,37 @@ proc eco_cleanup {route_args report} {
   puts "ECO: routing ended with $left signal nets in violations"
   return $left
 }
+
+# Rounds of diodes on the routed nets over the antenna ratio, each followed
+# by routing among the kept wires and the cleanup rounds of eco_cleanup, at
+# most ROUNDS of them. The repair puts each diode beside the gate or macro
+# pin that is over the ratio, where the router joins it to the net's metal
+# next to the pin. The diodes' incremental global route may cross crowded
+# gcells: without -allow_congestion it marks the guides congested, and the
+# router then refuses them all (DRT-0352, seen on top-route-18's ECO).
+# Returns the number of nets still over the ratio.
+proc eco_antenna_rounds {route_args report rounds} {
+  set round 0
+  while {[set over [check_antennas]] && $round < $rounds} {
+    incr round
+    puts "ECO: antenna round $round, $over nets over the ratio"
+    repair_antennas -allow_congestion
+    eco_route $route_args
+    eco_cleanup $route_args $report
+  }
+  set over [check_antennas]
+  puts "ECO: $over nets over the antenna ratio after $round antenna rounds"
+  return $over
+}
+
+# The flow's detailed route options, with its report and last pass
+proc flow_route_args {report end_iteration} {
+  set route_args [list -output_drc $report -verbose 1 -droute_end_iter $end_iteration]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  return $route_args
+}

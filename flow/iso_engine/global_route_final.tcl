@@ -23,6 +23,12 @@ report_check_types -max_slew -max_capacitance -violators
 # repair round changed 39 cells and its route read -2.69 ns, where the next
 # session routed the same netlist at -0.19 ns.
 repair_design_helper
+
+# The cells that the tree's and the global route's repairs put behind the
+# macros' pins get their antenna diodes here (macro_antennas.tcl), for the
+# last full route (global_route_guides.tcl) to take in
+source $::env(TOP_FLOW)/macro_antennas.tcl
+place_macro_diodes
 detailed_placement
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_final.odb

@@ -38,7 +38,7 @@ TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_AR
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_repair.tcl global_route_antennas.tcl \
-  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl
+  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl macro_antennas.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_ANTENNA_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
@@ -74,6 +74,11 @@ $(TOP_STAMPS)/route_cleanup.sha256: FORCE
 	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,route_cleanup.tcl eco_common.tcl) \
 	  $(ROOT)/flow/common/fastroute.tcl,ROUTE_CLEANUP_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED OR_K VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER \
 	  DISABLE_VIA_GEN)
+
+$(TOP_STAMPS)/route_antennas.sha256: FORCE
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,route_antennas.tcl eco_common.tcl) \
+	  $(ROOT)/flow/common/fastroute.tcl,ROUTE_ANTENNA_ROUNDS ROUTE_CLEANUP_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED OR_K \
+	  VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER DISABLE_VIA_GEN)
 
 $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
@@ -124,16 +129,20 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sha256
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_guides.tcl RUN_LOG_NAME_STEM=5_1_grt_guides
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/global_route_detours.tcl RUN_LOG_NAME_STEM=5_1_grt_detours
 
-# The router's result is kept as 5_2_route_drt.odb, with its last report, and
-# the cleanup rounds write 5_2_route.odb.
+# The router's result is kept as 5_2_route_drt.odb, with its last report,
+# the cleanup rounds write 5_2_route_cleanup.odb and the antenna rounds
+# 5_2_route.odb.
 $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sha256
 	$(TOP_FLOW_MAKE) do-5_2_route
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 	cp $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/base/5_route_drc.rpt \
 	  $(TOP_WORK)/reports/ihp-sg13g2/iso_engine/base/5_route_drt_drc.rpt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_STAMPS)/route_cleanup.sha256
+$(TOP_RESULTS)/5_2_route_cleanup.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_STAMPS)/route_cleanup.sha256
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/route_cleanup.tcl RUN_LOG_NAME_STEM=5_2_route_cleanup
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_cleanup.odb $(TOP_STAMPS)/route_antennas.sha256
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(TOP_HOOKS)/route_antennas.tcl RUN_LOG_NAME_STEM=5_2_route_antennas
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/fill.sha256
 	$(TOP_FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc

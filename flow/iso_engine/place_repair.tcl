@@ -15,7 +15,16 @@ source $::env(COMMON_FLOW)/rebuffer_chains.tcl
 if {[remove_rebuffer_chains] > 0} {
   repair_timing -setup -repair_tns 100
 }
+
+# The macros' antenna diodes go into free row space beside their pins and
+# gates (macro_antennas.tcl), and the setup repair runs again on what they
+# changed. The repair's new cells behind a macro output get theirs after it.
 source $::env(TOP_FLOW)/macro_antennas.tcl
+place_macro_diodes
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+place_macro_diodes
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

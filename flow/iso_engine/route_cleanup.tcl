@@ -18,13 +18,7 @@ set_propagated_clock [all_clocks]
 # Same router options as the flow's detailed route
 set report $::env(REPORTS_DIR)/5_route_cleanup_drc.rpt
 file copy -force $::env(REPORTS_DIR)/5_route_drt_drc.rpt $report
-set route_args [list -output_drc $report -verbose 1 -droute_end_iter $::env(ROUTE_CLEANUP_END_ITERATION)]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+set route_args [flow_route_args $report $::env(ROUTE_CLEANUP_END_ITERATION)]
 
 set names [lindex [eco_violation_nets $report] 0]
 if {[llength $names] > 0} {
@@ -39,4 +33,4 @@ if {$left > 0} {
   puts "Route cleanup: $left signal nets are still in violations (see $report)"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_cleanup.odb
