@@ -34,7 +34,8 @@ ci:
 	  clock-gating-fails '$(MAKE) clock-gating-fails' \
 	  bist-march-fails '$(MAKE) bist-march-fails' \
 	  topmetal2-cases '$(MAKE) topmetal2-spacing-fails' \
-	  strict-antenna-cases '$(MAKE) strict-antenna-fails'
+	  strict-antenna-cases '$(MAKE) strict-antenna-fails' \
+	  macro-pin-models '$(MAKE) macro-pin-models'
 
 # Full sign-off: every level rebuilt to GDS from its committed inputs, the
 # sign-off command on each, then the checks of our own. Each step's log is
@@ -184,6 +185,28 @@ strict-antenna-fails:
 	done
 	scripts/strict_antenna.sh $(ANTENNA_CASES)/ant_missing.gds ant_missing $(ANTENNA_CASES)/ant_missing; \
 	test $$? -eq 2
+
+# The route antenna stage's macro pin models (flow/iso_engine/eco_common.tcl):
+# a 150 um Metal4 run to an SRAM input is over the ratio with the SRAM's own
+# wire counted when its diode joins only at Metal5, and under it when the
+# diode joins at Metal4; the stage must stop when the models loaded with the
+# database differ from the LEF's
+.PHONY: macro-pin-models
+MACRO_PIN_MODELS = $(BUILD)/macro_pin_models
+MACRO_PIN_MODELS_RUN = env FLOW_DIR=$(ROOT)/flow/iso_engine PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SRAM_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef RUN=150
+macro-pin-models:
+	mkdir -p $(MACRO_PIN_MODELS)/upper $(MACRO_PIN_MODELS)/joined $(MACRO_PIN_MODELS)/models
+	$(MACRO_PIN_MODELS_RUN) REPORTS_DIR=$(MACRO_PIN_MODELS)/upper JOIN=5 EXPECT=1 BREAK= \
+	  openroad -no_init -exit tests/antenna/macro_pin_models.tcl > $(MACRO_PIN_MODELS)/upper.log 2>&1
+	grep -q '^MACRO_PIN_MODELS PASS$$' $(MACRO_PIN_MODELS)/upper.log
+	$(MACRO_PIN_MODELS_RUN) REPORTS_DIR=$(MACRO_PIN_MODELS)/joined JOIN=4 EXPECT=0 BREAK= \
+	  openroad -no_init -exit tests/antenna/macro_pin_models.tcl > $(MACRO_PIN_MODELS)/joined.log 2>&1
+	grep -q '^MACRO_PIN_MODELS PASS$$' $(MACRO_PIN_MODELS)/joined.log
+	! $(MACRO_PIN_MODELS_RUN) REPORTS_DIR=$(MACRO_PIN_MODELS)/models JOIN=5 EXPECT=1 BREAK=models \
+	  openroad -no_init -exit tests/antenna/macro_pin_models.tcl > $(MACRO_PIN_MODELS)/models.log 2>&1
+	grep -q 'differ from the ones loaded with the database' $(MACRO_PIN_MODELS)/models.log
+	! grep -q 'MACRO_PIN_MODELS PASS' $(MACRO_PIN_MODELS)/models.log
 
 four-state:
 	scripts/four_state_reset.sh

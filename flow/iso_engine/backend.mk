@@ -61,11 +61,16 @@ export DETAILED_ROUTE_END_ITERATION = 17
 export ROUTE_CLEANUP_END_ITERATION = 10
 # Antenna rounds on the cleaned-up route (route_antennas.tcl): a diode beside
 # each pin and gate over the ratio, among them the macros' pins whose diode
-# the route joined above the wire over the ratio, and the changed nets routed
-# again, at most three rounds. On top-route-18's ECO (eco-18b) such rounds
-# went 260 nets over the ratio, 12, 1, then none, in 45 minutes, and
-# sign-off's antenna check found no net over it.
+# the route joins above the wire over the ratio, and the changed nets routed
+# again, at most three rounds.
 export ROUTE_ANTENNA_ROUNDS = 3
+# The share of the antenna ratio that a macro input pin leaves to the
+# macro's own wire in those rounds (macro_pins_strict, eco_common.tcl). The
+# wire inside an SRAM behind a pin took 41% of the ratio that the strict
+# antenna check measured on the GDS at bank 0's lower SRAM A_ADDR[1] (Top
+# closure, Diodes at the macro pins); half leaves room for pins with more
+# wire inside.
+export MACRO_PIN_OWN_SHARE = 0.5
 
 # Timing ECO on the routed database (eco_repair.tcl and the stages after it,
 # in the flow variant eco)

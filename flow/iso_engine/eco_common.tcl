@@ -181,6 +181,148 @@ proc eco_cleanup {route_args report} {
   return $left
 }
 
+# Antenna values of the macros' input pins, as their LEF files in
+# ADDITIONAL_LEFS give them: a dict of master, pin and a list of
+# {keyword value layer}. Only the default oxide model is read; a pin with
+# another stops the stage.
+proc lef_pin_antennas {} {
+  set result {}
+  foreach path $::env(ADDITIONAL_LEFS) {
+    set stream [open $path r]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set master ""
+    set pin ""
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO {
+          set master [lindex $words 1]
+        }
+        PIN {
+          if {$master ne ""} {
+            set pin [lindex $words 1]
+          }
+        }
+        END {
+          if {$pin ne "" && [lindex $words 1] eq $pin} {
+            set pin ""
+          } elseif {[lindex $words 1] eq $master} {
+            set master ""
+          }
+        }
+        ANTENNAMODEL {
+          if {$pin ne "" && [lindex $words 1] ne "OXIDE1"} {
+            error "$path: $master $pin has antenna model [lindex $words 1], which the flow does not read"
+          }
+        }
+        ANTENNAGATEAREA - ANTENNAMAXAREACAR - ANTENNAMAXSIDEAREACAR - ANTENNAMAXCUTCAR {
+          if {$pin ne ""} {
+            set layer [expr {[lindex $words 2] eq "LAYER" ? [lindex $words 3] : ""}]
+            set entries [expr {[dict exists $result $master $pin] ? [dict get $result $master $pin] : {}}]
+            lappend entries [list [lindex $words 0] [lindex $words 1] $layer]
+            dict set result $master $pin $entries
+          }
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# Sets the antenna model of every macro input pin that its LEF gives a gate
+# area to the LEF's values, with the gate area multiplied by SCALE, and
+# returns the number of pins set. At 1.0 the models are the LEF's own again.
+proc macro_pin_models {scale} {
+  set db [ord::get_db]
+  set tech [ord::get_db_tech]
+  set pins 0
+  dict for {name entries} [lef_pin_antennas] {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      continue
+    }
+    dict for {pin values} $entries {
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL"} {
+        error "the LEF of $name names pin $pin, which the database lacks"
+      }
+      if {[lsearch -index 0 $values ANTENNAGATEAREA] < 0} {
+        continue
+      }
+      set model [$mterm createDefaultAntennaModel]
+      foreach value $values {
+        lassign $value keyword area layer_name
+        set layer [expr {$layer_name eq "" ? "NULL" : [$tech findLayer $layer_name]}]
+        if {$layer eq "NULL" && $layer_name ne ""} {
+          error "the LEF of $name names layer $layer_name, which the technology lacks"
+        }
+        switch $keyword {
+          ANTENNAGATEAREA {$model addGateAreaEntry [expr {$area * $scale}] $layer}
+          ANTENNAMAXAREACAR {$model addMaxAreaCAREntry $area $layer}
+          ANTENNAMAXSIDEAREACAR {$model addMaxSideAreaCAREntry $area $layer}
+          ANTENNAMAXCUTCAR {$model addMaxCutCAREntry $area $layer}
+        }
+      }
+      incr pins
+    }
+  }
+  return $pins
+}
+
+# The macro libraries as the database holds them, written out as LEF
+proc macro_lef_text {path} {
+  set libs {}
+  foreach name [dict keys [lef_pin_antennas]] {
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL"} {
+      lappend libs [$master getLib]
+    }
+  }
+  set text ""
+  foreach lib [lsort -unique $libs] {
+    odb::write_macro_lef $lib $path
+    append text [read_file $path]
+  }
+  return $text
+}
+
+# The router's antenna check reads the macros' abstracts, which leave out the
+# wire inside an SRAM behind each input pin. The macros' input pins are
+# judged here with that wire counted: their gate areas are cut to
+# 1 - MACRO_PIN_OWN_SHARE of the abstract's, so that a pin is over the ratio
+# once the route's metal reaches that share less than the limit.
+# macro_pins_lef sets the LEF's models again. Both first set the models from
+# the LEF files and stop unless the macro libraries then write out as they
+# did when the database was loaded, so the models that the stage writes with
+# the database are the LEF's.
+proc macro_pins_strict {} {
+  set path $::env(REPORTS_DIR)/macro_pin_models.lef
+  set ::macro_lef_loaded [macro_lef_text $path]
+  set pins [macro_pins_lef]
+  macro_pin_models [expr {1.0 - $::env(MACRO_PIN_OWN_SHARE)}]
+  puts "ECO: $pins macro input pins judged with [expr {round(100 * $::env(MACRO_PIN_OWN_SHARE))}]% of the ratio left to the macro's own wire"
+}
+
+proc macro_pins_lef {} {
+  set pins [macro_pin_models 1.0]
+  if {$pins == 0} {
+    error "no macro input pin has a gate area in the LEF files, so the macro pins cannot be judged"
+  }
+  set path $::env(REPORTS_DIR)/macro_pin_models.lef
+  if {[macro_lef_text $path] ne $::macro_lef_loaded} {
+    error "the macro pins' antenna models set from the LEF files differ from the ones loaded with the database ($path)"
+  }
+  return $pins
+}
+
+proc read_file {path} {
+  set stream [open $path r]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 # Rounds of diodes on the routed nets over the antenna ratio, each followed
 # by routing among the kept wires and the cleanup rounds of eco_cleanup, at
 # most ROUNDS of them. The repair puts each diode beside the gate or macro

@@ -77,7 +77,7 @@ $(TOP_STAMPS)/route_cleanup.sha256: FORCE
 
 $(TOP_STAMPS)/route_antennas.sha256: FORCE
 	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,route_antennas.tcl eco_common.tcl) \
-	  $(ROOT)/flow/common/fastroute.tcl,ROUTE_ANTENNA_ROUNDS ROUTE_CLEANUP_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED OR_K \
+	  $(ROOT)/flow/common/fastroute.tcl,ROUTE_ANTENNA_ROUNDS MACRO_PIN_OWN_SHARE ROUTE_CLEANUP_END_ITERATION ECO_CLEANUP_ROUNDS OR_SEED OR_K \
 	  VIA_IN_PIN_MIN_LAYER VIA_IN_PIN_MAX_LAYER DISABLE_VIA_GEN)
 
 $(TOP_STAMPS)/fill.sha256: FORCE
