@@ -593,9 +593,10 @@ register then has its loads in one unit row or in two adjacent ones.
 
 The ``lo`` macros are placed MX or R180 and the ``hi`` macros R0 or MY, never turned by 90
 degrees. The tiles are placed R0 or MY, so that their pins face the read channel. Standard cells
-keep 2 um from every macro. Neither macro's abstract shows the gates behind its pins, so every
-macro input, and every gate that a macro output drives, gets an antenna diode beside it from the flow; the README lists
-the pins and gates of the final layout that are left without one or over the ratio. The macros sit against the die's outer edges, which leaves a gap on
+keep 2 um from every macro. The tile's abstract shows no gates behind its pins, and the SRAM's
+leaves out the SRAM's own wire behind each input, so every macro input, and every gate that a
+macro output drives, gets an antenna diode beside it from the flow; the README lists the pins and
+gates of the final layout that are left without one or over the ratio. The macros sit against the die's outer edges, which leaves a gap on
 the spine side for the ``hi`` read data to climb to the read channel. Metal1 to Metal4 are blocked over the macros and
 Metal5 runs horizontally there. No signal crosses a macro row vertically. The input bus crosses the left
 column on Metal5 over the macros, and the 26 output wires cross the right column the same way. The

@@ -3,10 +3,12 @@
 # repair that follows the diodes, and by global_route_final.tcl after the
 # last electrical repair
 #
-# The tile's abstract has no antenna values, and an SRAM's own wire behind a
-# pin takes up to 41% of the ratio, which the router's repair does not always
-# leave room for. So each macro input and each gate that a macro output drives
-# gets a diode beside it. A macro input that another macro drives has its own
+# The tile's abstract has no antenna values, and the SRAM's abstract leaves
+# out the SRAM's own wire behind each input pin, so the router's antenna
+# repair does not see every gate behind a macro pin. Each macro input and
+# each gate that a macro output drives gets a diode beside it here, and the
+# route antenna rounds (route_antennas.tcl) judge the SRAM pins with their
+# own wire counted. A macro input that another macro drives has its own
 # diode.
 #
 # Each call adds a diode only where the net has none within DIODE_REACH of
@@ -14,9 +16,7 @@
 # repairs add or move behind a macro pin get theirs at the next call, and a
 # pin whose net a buffer has split gets one on its new net. A diode goes to
 # the free row space nearest to its spot, clear of the other cells and their
-# detailed-placement padding, so that legalisation moves no other cell: set
-# on its gate's own spot, each one pushed its neighbours aside, by up to
-# 68.5 um.
+# detailed-placement padding, so that legalisation moves no other cell.
 
 # Diodes within this many um of a pin or gate count as its own (the floorplan
 # check asks for one within 75 um)
