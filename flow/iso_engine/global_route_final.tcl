@@ -26,7 +26,10 @@ repair_design_helper
 
 # The cells that the tree's and the global route's repairs put behind the
 # macros' pins get their antenna diodes here (macro_antennas.tcl), for the
-# last full route (global_route_guides.tcl) to take in
+# last full route (global_route_guides.tcl) to take in. The repair's buffers
+# are legalised first, so that no legalisation moves a cell away from its
+# diode after it.
+detailed_placement
 source $::env(TOP_FLOW)/macro_antennas.tcl
 place_macro_diodes
 detailed_placement

@@ -19,11 +19,15 @@ if {[remove_rebuffer_chains] > 0} {
 # The macros' antenna diodes go into free row space beside their pins and
 # gates (macro_antennas.tcl), and the setup repair runs again on what they
 # changed. The repair's new cells behind a macro output get theirs after it.
+# Each repair's cells are legalised before the diodes go in, so that no
+# legalisation moves a cell away from its diode after it.
 source $::env(TOP_FLOW)/macro_antennas.tcl
+detailed_placement
 place_macro_diodes
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+detailed_placement
 place_macro_diodes
 detailed_placement
 check_placement -verbose
