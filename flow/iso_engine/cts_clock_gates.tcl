@@ -151,8 +151,8 @@ foreach iterm $loads {
 puts "Clock root: $stages repeaters from the clk pin up the spine"
 
 global_connect
-# Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Legalisation keeps the flow's cell padding (padding.tcl)
+source $::env(TOP_FLOW)/padding.tcl
+set_flow_padding
 detailed_placement
 check_placement -verbose

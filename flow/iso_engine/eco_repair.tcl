@@ -11,9 +11,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW)/eco_common.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
-# Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Legalisation keeps the flow's cell padding (padding.tcl)
+source $::env(TOP_FLOW)/padding.tcl
+set_flow_padding
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -1,8 +1,8 @@
 # Global-route sessions of the top after the first: routing set-up, and full routes with their timing
 
-# Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Legalisation keeps the flow's cell padding (padding.tcl)
+source $::env(TOP_FLOW)/padding.tcl
+set_flow_padding
 source $::env(FASTROUTE_TCL)
 source $::env(TOP_FLOW)/groute_layers.tcl
 pin_access

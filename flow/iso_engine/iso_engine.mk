@@ -29,16 +29,16 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_HOOKS)/, geometry.tcl floorplan.tcl mac
   regions.tcl spine_regions.tcl units.tcl tapcell.tcl pdn.tcl scan_swap.tcl) \
   $(addprefix $(ROOT)/flow/common/, scan.tcl make_tracks.tcl fastroute.tcl)
 TOP_GPL_INPUTS = $(addprefix $(TOP_HOOKS)/, pins.tcl scan_stitch.tcl units.tcl)
-TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl macro_antennas.tcl) \
+TOP_PLACE_INPUTS = $(addprefix $(TOP_HOOKS)/, unit_buffers.tcl units.tcl place_repair.tcl macro_antennas.tcl padding.tcl) \
   $(ROOT)/flow/common/rebuffer_chains.tcl
 TOP_CTS_INPUTS = $(addprefix $(ROOT)/flow/common/, cts_repair.tcl rebuffer_chains.tcl) \
   $(addprefix $(TOP_HOOKS)/, cts_sram_early.tcl cts_leaf_rows.tcl cts_port_skew.tcl cts_clock_gates.tcl \
-  units.tcl)
+  units.tcl padding.tcl)
 TOP_CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
   SKIP_CTS_REPAIR_TIMING LEVEL_SDC PRE_CTS_TCL POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_GRT_INPUTS = $(addprefix $(TOP_HOOKS)/, global_route.tcl global_route_repair.tcl global_route_antennas.tcl \
-  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl macro_antennas.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl
+  global_route_final.tcl global_route_guides.tcl global_route_detours.tcl groute_full.tcl macro_antennas.tcl padding.tcl) $(TOP_HOOKS)/pre_groute.tcl $(TOP_HOOKS)/groute_layers.tcl
 TOP_GRT_SETTINGS = PRE_GLOBAL_ROUTE_TCL GRT_REPAIR_ROUNDS GRT_ANTENNA_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT SKIP_INCREMENTAL_REPAIR CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 TOP_ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
 TOP_FILL_SETTINGS = FILL_CELLS
@@ -84,7 +84,7 @@ $(TOP_STAMPS)/fill.sha256: FORCE
 	@$(call top_hash,,$(TOP_FILL_SETTINGS))
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_repair.tcl eco_common.tcl groute_layers.tcl) \
+	@$(call top_hash,$(addprefix $(TOP_HOOKS)/,eco_repair.tcl eco_common.tcl groute_layers.tcl padding.tcl) \
 	  $(ROOT)/flow/common/fastroute.tcl $(ROOT)/scripts/handoff_spef.py,$(TOP_ECO_SETTINGS))
 
 $(TOP_STAMPS)/eco_route.sha256: FORCE

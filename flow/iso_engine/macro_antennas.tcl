@@ -16,7 +16,8 @@
 # repairs add or move behind a macro pin get theirs at the next call, and a
 # pin whose net a buffer has split gets one on its new net. A diode goes to
 # the free row space nearest to its spot, clear of the other cells and their
-# detailed-placement padding, so that legalisation moves no other cell.
+# detailed-placement padding, so that legalisation moves no other cell. The
+# diode keeps no padding of its own (padding.tcl).
 
 # Diodes within this many um of a pin or gate count as its own (the floorplan
 # check asks for one within 75 um)
@@ -40,11 +41,13 @@ proc diode_space_init {block} {
     dict lappend ::diode_rows [$box yMin] [list [$box xMin] [$box xMax]]
     dict set ::diode_orient [$box yMin] [$row getOrient]
   }
-  set pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $::diode_site}]
+  set cell_pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $::diode_site}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
+    # A diode keeps no padding of its own (padding.tcl)
+    set pad [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp" ? 0 : $cell_pad}]
     set box [$inst getBBox]
     for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::diode_row_height} {
       dict lappend ::diode_taken $y [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
@@ -113,9 +116,10 @@ proc diode_free_spot {x y width reach} {
   return $best
 }
 
-# A diode with its padding, in the free spot nearest to (X, Y)
+# A diode, which keeps no padding of its own (padding.tcl), in the free spot
+# nearest to (X, Y)
 proc diode_add {block master net x y} {
-  set pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $::diode_site}]
+  set pad 0
   set padded [expr {[$master getWidth] + 2 * $pad}]
   set spot [diode_free_spot $x $y $padded 200000]
   if {$spot eq ""} {

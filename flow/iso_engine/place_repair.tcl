@@ -5,9 +5,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_dp.odb 3_place.sdc
-# Legalisation keeps the flow's cell padding (CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Legalisation keeps the flow's cell padding (padding.tcl)
+source $::env(TOP_FLOW)/padding.tcl
+set_flow_padding
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
