@@ -554,3 +554,44 @@ that measures them.
      - 0 router violations, 0 DRC
      - 599,790
      - top_closure.rst
+   * - top-route-25
+     - iso_engine
+     - ``make top-grt`` and ``make top-route`` of commit 261c211 at 8 threads (diodes in free row
+       space, a setup repair after them, diodes after the global route's last repair, antenna
+       rounds after the route cleanup); ended with its session in the global route's repair stage
+     - 0.00 placed; -0.08 built tree; -8.84 at the first full route
+     - -0.10 built tree
+     - +0.05 built tree
+     -
+     -
+     -
+     - top_closure.rst
+   * - top-route-26
+     - iso_engine
+     - make signoff of commit 261c211 with commit 25cad8a's route antenna stage (the SRAM inputs
+       judged with half the ratio left to the SRAM's own wire), 8 threads; the same figures as
+       top-route-25 to its end; global route 3 h 30 min (last full route
+       -6.58 ns, overflow 13), detailed routing 17 passes to 0 violations in 1 h 14 min, cleanup
+       with none left; stopped in the first route antenna round (166 nets over the ratio with
+       the SRAM pins judged strictly, 164 on the abstracts); ``macro_diodes`` fails on one gate
+       after the global route
+     - -0.29 after the global route's last repair
+     - -1.37
+     - +0.02
+     - 13 at the last full route
+     - 0 router violations before the antenna rounds
+     -
+     - top_closure.rst
+   * - top-route-27
+     - iso_engine
+     - ``make top-grt`` of commit ea0c5f5 at 8 threads (each repair's cells legalised before the
+       macros' diodes go in); global route 1 h 44 min, the last full route with no overflow and
+       -0.98 ns, before its 53 detoured nets were routed again; ``macro_diodes`` fails on three gates behind
+       tile 1; detailed routing not run
+     - 0.00 placed; -0.08 built tree; -0.98 at the last full route
+     - -0.10 built tree; -29.70 at the last full route
+     - +0.05 built tree
+     - 0 at the last full route
+     -
+     -
+     - top_closure.rst

@@ -35,8 +35,26 @@ routing, DRC, LVS, levels, power and IR passing and antenna (192 nets), slack, c
 still finds 2 gates over the ratio inside bank 0's upper SRAM (694.5 on Metal4) besides 495 in
 standard cells, and the floorplan check finds 55 gates that the repairs after placement put
 behind macro outputs with no diode within 75 um and bank 5's lower SRAM `A_BIST_DIN[14]` with its
-diode 210.3 um away (`runs/top_closure.rst`). The open targets, each
-with its row in `signoff/pending`:
+diode 210.3 um away (`runs/top_closure.rst`).
+
+**The flow at the head of main has not been laid out to the end; the last finished layout is
+top-route-24 (commit 8d6ebca), and the figures above and in the tables are of that layout or
+earlier runs.** From commit 261c211 the macros' diodes go into free row space beside their pins
+and gates and are placed again after the global route's last repair, and up to three antenna
+rounds follow the route cleanup. From commit 25cad8a those rounds judge the SRAM inputs with
+half the ratio left to the SRAM's own wire, from commit ea0c5f5 each repair's cells are
+legalised before the diodes go in, and from commit d9ed5a4 the diode keeps no padding of its own,
+so that it finds room beside gates in packed blocks. top-route-26 (261c211 with 25cad8a's route stage) routed to no
+violations in 17 passes (1 h 14 min at 8 threads) and was stopped in its first route antenna
+round, where judging the SRAM pins with their own wire put 2 more nets over the ratio than the
+abstracts do. top-route-27 (ea0c5f5) was placed and routed globally (1 h 44 min, against 3 h 30
+min for top-route-26) and has not been routed in detail. Both global-routed databases fail
+`macro_diodes` on gates in the packed unit-buffer block south of tile 1 (1 and 3 gates, 75.1 to
+80.6 um from their diodes), where a diode with the padding of every legalisation found no
+room nearer; d9ed5a4 is laid out only through the clock tree, where its placed top passes
+`macro_diodes` (`runs/top_closure.rst`). Until a layout of that flow signs off,
+the gates and pins listed above stay listed, and no figure of the new flow replaces one of
+top-route-24. The open targets, each with its row in `signoff/pending`:
 
 | Target | release-1.0 | top-route-20 | Cause |
 |---|---|---|---|
@@ -138,10 +156,13 @@ chains and their clocks, routing and supply layers), each with its deliberate fa
 of the placed top, `signoff run --early` on it, the
 four-state reset simulation and the clock-gating test with their deliberate failures, the top's
 bench on a copy of the RTL whose March C- ends early (`bist-march-fails`, about 2.5 minutes in
-run bist-march-1), and the TopMetal2 spacing and strict
-antenna checks on their passing and failing test layouts. Each step's log is in `build/steps/`; the last line is a count of
-passed and failed steps. `.ci/run` installs what it needs and calls it; a clean clone of commit feca781
-passed its 20 steps in about 28 minutes.
+run bist-march-1), the TopMetal2 spacing and strict
+antenna checks on their passing and failing test layouts, and the route antenna stage's SRAM pin
+models on a routed test net (`macro-pin-models`: over the ratio with the diode joined above the
+run, under it with the diode joined on the run's layer, and a stop on models that differ from the
+LEF's). Each step's log is in `build/steps/`; the last line is a count of passed and failed steps.
+`.ci/run` installs what it needs and calls it; a clean clone of commit ea0c5f5 passed its 21 steps
+in about 35 minutes, beside a detailed routing run at 8 threads.
 
 ## Building
 
