@@ -161,8 +161,8 @@ antenna checks on their passing and failing test layouts, and the route antenna 
 models on a routed test net (`macro-pin-models`: over the ratio with the diode joined above the
 run, under it with the diode joined on the run's layer, and a stop on models that differ from the
 LEF's). Each step's log is in `build/steps/`; the last line is a count of passed and failed steps.
-`.ci/run` installs what it needs and calls it; a clean clone of commit ea0c5f5 passed its 21 steps
-in about 35 minutes, beside a detailed routing run at 8 threads.
+`.ci/run` installs what it needs and calls it; a clean clone of commit d9ed5a4 passed its 21 steps
+in about 23 minutes.
 
 ## Building
 
